@@ -1,0 +1,124 @@
+Caisson-TXPM design review
+==========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later on the same terms. Each
+finding below was shown with a failing case, and the plan was corrected for
+it. The last column names the testbench run (``+test=NAME``) or the flow run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``rst_n`` held at its minimum length with no stream: every clock gate
+       stays shut, so gated registers never see an edge and leave reset at
+       their power-up value (smoother state, delay-line pointers, alarms)
+     - high
+     - the synchronized core reset is a term of every clock-gate enable, and
+       every enable term comes from a free-running register
+     - ``resets`` (random start state, minimum lengths), four-state reset
+       simulation
+   * - R2
+     - the mean ring subtracts block sums that were never written after reset
+       or after a mid-traffic reset, and the running sum is wrong for good
+     - high
+     - a fill count for each lane, cleared by reset and enable; the oldest
+       word is read and subtracted only at a fill count of 64; unwritten
+       words read as 0
+     - ``histogram`` (mean over the first 80 blocks after each reset)
+   * - R3
+     - at L = 120 after reset, or after L is raised in service, the delay line
+       sends unwritten or stale words as valid samples
+     - high
+     - a restart at every change of L and at enable; the gain stage sends 0
+       for samples taken before the restart
+     - ``lookahead`` (start-up at L = 120, changes of L both ways)
+   * - R4
+     - a disabled lane freezes its output register, an alarm hold counter
+       stops with the stream, and the last histogram count of a window is
+       never written
+     - high
+     - only the data pipeline is gated; the output register (cleared while
+       disabled), alarm counters and the histogram read-modify-write run on
+       the free clock
+     - ``lanes`` (disable, alarm hold with the stream stopped), ``histogram``
+       (window that ends as the stream stops)
+   * - R5
+     - a disabled lane never takes its new enable or configuration, because
+       the copy waited for a step
+     - high
+     - the configuration is applied on the free clock in any cycle
+     - ``lanes`` (reconfigure a disabled lane, enable it again)
+   * - R6
+     - the report unit's clock gate waits for a synchronizer that sits behind
+       it, so the first histogram read after reset never completes
+     - high
+     - synchronizers and the in-flight flag are on the free-running branch;
+       the gate covers only the holding registers
+     - ``resets`` (reads in the first cycles after each reset)
+   * - R7
+     - a block end held through an idle cycle is taken twice by the mean unit
+     - high
+     - every signal from a gated lane register to free-running logic is
+       qualified by the step strobe
+     - ``pattern983`` (983.04 Msps pattern, idle cycles after block ends)
+   * - R8
+     - the side-chain depth left out the interpolator's two-step lead, so at
+       L = 20 an inter-sample peak (x = -0.5, 0.8, 0.8, -0.5, half point
+       0.9625) passed 2.7 dB over a -3 dBFS limit
+     - medium
+     - S counts from the entry of sample n, includes the lead and is 20
+     - ``lookahead`` (L = 20 with an inter-sample peak)
+   * - R9
+     - port budgets, the port-register window and the placed cell count were
+       misstated
+     - low
+     - corrected to 551, 506 and 418 ps inside the block, 30 ps, and about
+       55,000 cells placed
+     - placed timing reports and the cell count at placement
+   * - C1
+     - at L = 120 an isolated peak's target is released long before the peak
+       reaches the multiplier (release shift 6 gives -0.21 octave after 100
+       steps), so the peak leaves 2.4 dB over the limit
+     - high
+     - the smoother takes the minimum target over at least the last L - 19
+       samples, built from groups of 8 within the side chain's 20 steps
+     - ``lookahead`` (isolated peak at a long look-ahead)
+   * - C2
+     - at 983.04 Msps every cycle has a histogram read or write, so a report
+       read never finds a cycle without an access and holds the bus for the
+       whole window
+     - high
+     - a report read is granted whenever the read port is free and retried
+       only if that cycle writes the same bin; after 128 cycles it ends with
+       PSLVERR
+     - ``apb`` (read under a full-rate stream), ``pattern983``
+   * - C3
+     - after an APB reset alone, a core read that was still waiting completes
+       later and its data is taken as the answer to a new read
+     - high
+     - a low synchronized request cancels the waiting access and clears the
+       acknowledge; the APB side starts a new request only after it sees the
+       acknowledge low
+     - ``resets`` (APB reset during a waiting core read)
+   * - C4
+     - a disable and enable written during a stream pause are never applied,
+       so old samples are sent when the stream resumes
+     - high
+     - the configuration is applied in any cycle, so the pause sees the
+       disable and the enable is a restart
+     - ``lanes`` (disable and enable during a pause)
+   * - C5
+     - the first counted histogram block used a mean of 63 block sums, and the
+       first counted sample depended on the idle pattern
+     - medium
+     - block c uses the mean of blocks up to c - 2, counting starts only in
+       blocks from 65 on, and the block index travels with the samples
+     - ``histogram``, ``pattern983``

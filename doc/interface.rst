@@ -1,0 +1,365 @@
+Caisson-TXPM interface
+======================
+
+This is what is seen at the ports and registers of ``txpm``. The function
+behind them (formats, arithmetic, pipeline timing, restarts) is given in the
+*Caisson-TXPM specification*. Widths are for ``LANES`` = 4.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - clock
+     - description
+   * - ``clk``
+     - 1
+     - in
+     -
+     - core clock, 889 ps
+   * - ``rst_n``
+     - 1
+     - in
+     - asynchronous
+     - core reset, active low, synchronized inside
+   * - ``s_axis_tdata``
+     - 128
+     - in
+     - clk
+     - lane k in bits 32k+31 to 32k, I in the low half and Q in the high half
+   * - ``s_axis_tvalid``
+     - 1
+     - in
+     - clk
+     - every valid beat is taken (no ready)
+   * - ``m_axis_tdata``
+     - 128
+     - out
+     - clk
+     - same packing, registered
+   * - ``m_axis_tvalid``
+     - 1
+     - out
+     - clk
+     - ``s_axis_tvalid`` delayed by two cycles, registered
+   * - ``alarm_overpower``
+     - 4
+     - out
+     - clk
+     - one a lane, registered
+   * - ``alarm_gain``
+     - 4
+     - out
+     - clk
+     - one a lane, registered
+   * - ``pclk``
+     - 1
+     - in
+     -
+     - APB clock, 5 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - 1
+     - in
+     - asynchronous
+     - APB reset, active low, synchronized inside
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 1 each
+     - in
+     - pclk
+     - APB4
+   * - ``apb_paddr``
+     - 14
+     - in
+     - pclk
+     - byte address, every bit decoded
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - pclk
+     -
+   * - ``apb_pstrb``
+     - 4
+     - in
+     - pclk
+     -
+   * - ``apb_prdata``
+     - 32
+     - out
+     - pclk
+     - 0 outside a read's last access cycle
+   * - ``apb_pready``, ``apb_pslverr``
+     - 1 each
+     - out
+     - pclk
+     -
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - 1 in shift mode, 0 in functional mode
+   * - ``scan_in``
+     - 8
+     - in
+     - clk, pclk in shift
+     - one a chain
+   * - ``scan_out``
+     - 8
+     - out
+     - clk, pclk in shift
+     - tied low in the RTL, driven after stitching
+
+PPROT is not a port. The block has no access protection, so integration
+leaves the bus's PPROT unconnected.
+
+Stream
+------
+
+Samples are signed Q1.15. A beat with ``s_axis_tvalid`` high is taken by
+every enabled lane. Beat k leaves on ``m_axis_tdata`` two cycles later, and
+lane k's part carries the output for the sample taken L + 1 steps earlier, or
+0 as the specification's output rule says. Disabled lanes and lanes within
+``L + 1`` beats of a restart send 0. While ``rst_n`` is asserted the stream
+is dropped and ``m_axis_tvalid`` is 0.
+
+APB
+---
+
+The slave follows APB4. Every access takes at least one wait state only when
+it needs the core (histogram, block sums, means and status). Register file
+accesses complete in their first access cycle. ``apb_pslverr`` is raised in
+the last access cycle for:
+
+- an address that is not in the map, or not aligned to 4 bytes;
+- a write to a read-only register, or a read of a write-only one;
+- a command or memory write with ``apb_pstrb`` other than 4'b1111;
+- a core access while the core is in reset (``rst_n`` asserted, as seen
+  through the synchronizer), or one that the core ends with an error;
+- a histogram read that found no free cycle within 128 cycles of clk;
+- a histogram write while that lane's window is open.
+
+A failed write changes nothing. A failed read returns 0.
+
+Register writes honour ``apb_pstrb`` byte by byte. Bits that are not listed
+read as 0 and ignore writes.
+
+64-bit items
+~~~~~~~~~~~~
+
+Histogram bins, block sums and the running mean are 64-bit items at 8-byte
+aligned addresses. A read of the low word (offset 0) fetches the whole item
+from the core, returns bits 31 to 0 and holds bits 63 to 32. A read of the
+high word (offset 4) that follows a low-word read of the same item, with no
+other core access between, returns the held bits without a core access, so
+the two halves are consistent. Any other high-word read fetches the item
+again and returns its bits 63 to 32.
+
+A histogram write is two accesses: a write of the low word, held on the APB
+side, then a write of the high word, which writes the whole item. A high-word
+write that does not follow a low-word write of the same item fails with
+PSLVERR.
+
+Register map
+------------
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x0000
+     - ID
+     - RO
+     - 0x54580104
+     - [31:16] 0x5458, [15:8] revision 1, [7:0] LANES
+   * - 0x0004
+     - ENABLE
+     - RW
+     - 0
+     - [3:0] lane enable
+   * - 0x0008
+     - STATUS
+     - RO, core
+     - 0
+     - [3:0] overpower sticky, [7:4] gain sticky, [11:8] window open,
+       [15:12] window done, [19:16] mean valid (block index 65 reached)
+   * - 0x000C
+     - STATUS_CLEAR
+     - WO, core
+     -
+     - write 1 to clear: [3:0] overpower sticky, [7:4] gain sticky,
+       [15:12] window done
+   * - 0x0010
+     - CORE_STATE
+     - RO
+     - 0
+     - [0] core in reset, [1] configuration copy in flight
+
+Lane registers
+~~~~~~~~~~~~~~
+
+Lane k's registers are at 0x0100 + 0x40 * k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - LIMIT
+     - RW
+     - 0x7800
+     - [15:0] power limit, unsigned 6.10 log2 (30.0 is a full-scale real
+       sample)
+   * - 0x04
+     - SCALE
+     - RW
+     - 0
+     - [15:0] carrier scale, signed, 1/1024 octave
+   * - 0x08
+     - SHIFTS
+     - RW
+     - 0x0400
+     - [3:0] attack shift, [11:8] release shift
+   * - 0x0C
+     - LOOKAHEAD
+     - RW
+     - 20
+     - [6:0] look-ahead L in samples; values below 20 apply as 20 and above
+       120 as 120
+   * - 0x10
+     - OP_THRESH
+     - RW
+     - 0xFFFF
+     - [15:0] overpower threshold, unsigned 6.10 log2
+   * - 0x14
+     - GAIN_THRESH
+     - RW
+     - 0x8000
+     - [15:0] gain alarm threshold, signed 1/1024 octave
+   * - 0x18
+     - OP_HOLD
+     - RW
+     - 0
+     - [15:0] overpower hold, cycles of clk
+   * - 0x1C
+     - GAIN_HOLD
+     - RW
+     - 0
+     - [15:0] gain alarm hold, cycles of clk
+   * - 0x20
+     - WIN_LEN
+     - RW
+     - 0x100
+     - [31:0] window length N in samples (0 counts as 1)
+   * - 0x24
+     - WIN_CMD
+     - WO, core
+     -
+     - [0] start, [1] keep the counts, [2] stop
+   * - 0x28
+     - WIN_STATE
+     - RO, core
+     - 0
+     - [0] armed, [1] open, [2] done, [3] mean valid
+   * - 0x2C
+     - WIN_BLOCK
+     - RO, core
+     - 0
+     - [31:0] block index at which the last window began
+   * - 0x30
+     - MEAN
+     - RO, core, 64-bit
+     - 0
+     - [45:0] running sum, [54:48] fill count (0 to 64)
+   * - 0x38
+     - LOG_MEAN
+     - RO, core
+     - 0
+     - [15:0] log2 of the current mean, unsigned 6.10
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x2000 + 0x200 * k + 8 * b
+     - block sum b of lane k (b = 0 to 63)
+     - RO, core, 64-bit
+     - [39:0] block sum; 0 for a word not written since the lane's enable
+   * - 0x3000 + 0x400 * k + 8 * i
+     - histogram bin i of lane k (i = 0 to 127)
+     - RW, core, 64-bit
+     - [47:0] count; 0 for a bin not written since its window was started
+
+Window commands
+~~~~~~~~~~~~~~~
+
+A WIN_CMD write with start set arms the window. The window opens with the
+first eligible block that begins after the arm (see the specification), and
+clears every bin then unless keep is set. Stop ends an armed or open window
+without setting done. Start and stop in one write count as stop. A start
+while a window is open restarts it.
+
+Configuration copy
+------------------
+
+Every write to a RW register marks the register file for copying. The APB
+side copies the whole register file into a holding register and raises a
+request, and the core copies the holding register to its own registers and
+acknowledges. Writes that arrive during a copy are taken by the next one. A
+write reaches the lanes at most 4 cycles of pclk plus 8 cycles of clk after
+its access phase ends, and at least 2 cycles of pclk plus 2 cycles of clk
+after it. CORE_STATE[1] is 1 from the write until the copy has been
+acknowledged, so software can wait for it.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a sample's bin update and a report read of the same bin
+     - the read returns the count before or after the update, never a mix;
+       the order is free
+   * - the mean unit and a report read of a block sum
+     - the mean unit wins; the read waits for a cycle without a hand-off and
+       returns the word before or after the hand-off that meets it
+   * - a report read of the running mean and a hand-off of the same lane
+     - the 64-bit item is captured in one cycle, before or after the
+       hand-off; the order is free
+   * - a configuration write and the samples
+     - the new value applies to the samples given in the specification
+       (Configuration), from a step within the bounds above
+   * - the low and high words of a 64-bit read
+     - the high word is the one captured with the low word, if no other core
+       access comes between them
+   * - an APB core access and a core reset
+     - the access ends with PSLVERR; register file accesses are served
+   * - an APB access and an APB reset
+     - the access is dropped; a waiting core access is cancelled and never
+       completes a later access
+   * - a histogram write and a sample of an open window
+     - the write fails with PSLVERR, so no sample update meets it
+   * - a window start and a lane disable
+     - the disable ends the window; a start while disabled arms a window
+       that waits for block 65 after the lane's enable (blocks count from 0)
