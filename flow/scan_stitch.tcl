@@ -1,0 +1,270 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# follows a net back through buffers, inverters and clock gates to a port
+# name or to the instance that drives it
+proc source_of {net {through_gates 1}} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [list port [[lindex $ports 0] getName]]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return {none {}}
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$through_gates && [string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return [list inst $inst]
+        }
+        if {$net eq "NULL"} {
+            return {none {}}
+        }
+    }
+    return {none {}}
+}
+
+proc center_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block [$inst getName]_$pin]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# scan flops and their clocks
+set flops {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
+    lassign [source_of [[$inst findITerm CLK] getNet]] kind clock
+    if {$kind ne "port"} {
+        error "scan_stitch: [$inst getName] has a clock that reaches no port"
+    }
+    lassign [center_of $inst] x y
+    lappend flops [list $inst $clock $x $y]
+}
+set clock_of [dict create]
+foreach flop $flops {
+    dict set clock_of [lindex $flop 0] [lindex $flop 1]
+}
+puts "scan_stitch: [llength $flops] scan flops on clocks [lsort -unique [dict values $clock_of]]"
+
+# synchronizer first stages
+# a flop whose D comes from a flop of the other clock, or from an
+# asynchronous reset port, must not end a chain
+set asynchronous_ports {rst_n presetn}
+set first_stages [dict create]
+foreach flop $flops {
+    lassign $flop inst clock
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} continue
+    lassign [source_of $net 0] kind from
+    if {($kind eq "port" && $from in $asynchronous_ports)
+        || ($kind eq "inst" && [dict exists $clock_of $from] && [dict get $clock_of $from] ne $clock)} {
+        dict set first_stages $inst 1
+    }
+}
+puts "scan_stitch: [dict size $first_stages] synchronizer first stages"
+
+# chains by location
+# the flops are cut into stretches of equal count from west to east; each
+# chain climbs the west half of its stretch and comes back down the east
+# half, so that both of its ends lie near its ports on the south edge
+set chains $flow(scan_chains)
+set flops [lsort -integer -index 2 $flops]
+set total [llength $flops]
+set orders {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set part [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+    set half [expr {[llength $part] / 2}]
+    set up [lsort -integer -index 3 [lrange $part 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 3 [lrange $part $half end]]
+
+    # flops of other clocks form one run at the far end of the climb, so the
+    # chain crosses between clock trees only twice
+    set main_clock clk
+    set order {}
+    set others {}
+    foreach flop [concat $up $down] {
+        if {[lindex $flop 1] eq $main_clock} {
+            lappend order $flop
+        } else {
+            lappend others $flop
+        }
+    }
+    set order [linsert $order [llength [lsearch -all -exact -index 1 $up $main_clock]] {*}$others]
+
+    # never end on a synchronizer's first stage
+    for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+        if {![dict exists $first_stages [lindex $order $last 0]]} break
+    }
+    if {$last != [llength $order] - 1} {
+        set tail [lindex $order $last]
+        set order [lreplace $order $last $last]
+        lappend order $tail
+    }
+    lappend orders $order
+}
+
+# stitch
+# a lockup latch, transparent while its clock is low, follows the last flop
+# before a change of clock tree and is clocked with that flop
+set lockup [$db findMaster $flow(lockup_master)]
+set report [open $::env(FLOW_OUTPUT).chains w]
+set lockups 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$port getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $port connect $previous
+    }
+    set previous_flop {}
+    set length 0
+    foreach flop [lindex $orders $chain] {
+        lassign $flop inst clock
+        if {$previous_flop ne "" && [dict get $clock_of $previous_flop] ne $clock} {
+            set latch [odb::dbInst_create $block $lockup scan_lockup_${chain}_$lockups]
+            incr lockups
+            $latch setLocation {*}[$previous_flop getLocation]
+            $latch setPlacementStatus PLACED
+            [$latch findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
+            [$latch findITerm D] connect $previous
+            set previous [output_net $latch Q]
+            puts $report "$chain lockup [$latch getName] [dict get $clock_of $previous_flop]"
+        }
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $inst QN]
+        set previous_flop $inst
+        incr length
+        puts $report "$chain flop [$inst getName] $clock"
+    }
+
+    # the scan output is tied low in the netlist, through a buffer or not
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set net [$port getNet]
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set input [[$driver getInst] findITerm A]
+        set tie [$input getNet]
+        $input disconnect
+        $input connect $previous
+    } else {
+        set tie $net
+        $port disconnect
+        $port connect $previous
+    }
+    if {$tie ne "NULL" && [llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
+        set tie_driver [driver_of $tie]
+        if {$tie_driver ne "NULL" && [regexp {^TIE} [[[$tie_driver getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$tie_driver getInst]
+        }
+        odb::dbNet_destroy $tie
+    }
+    puts "scan_stitch: chain $chain holds $length flops"
+}
+close $report
+puts "scan_stitch: $lockups lockup latches"
+
+# scan enable tree
+# the enables are cut across the longer side into as few groups as one
+# buffer each can drive, and the buffers are grouped the same way under the
+# port
+proc groups_of {points limit {count 0}} {
+    if {$count == 0} {
+        set count [expr {([llength $points] + $limit - 1) / $limit}]
+    }
+    if {$count <= 1} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 0 : 1}] $points]
+    set first [expr {$count / 2}]
+    set cut [expr {[llength $sorted] * $first / $count}]
+    return [concat [groups_of [lrange $sorted 0 [expr {$cut - 1}]] $limit $first] \
+                   [groups_of [lrange $sorted $cut end] $limit [expr {$count - $first}]]]
+}
+
+proc buffer_groups {points limit level} {
+    set buffer [$::db findMaster $::flow(scan_buffer)]
+    set made {}
+    set count 0
+    foreach group [groups_of $points $limit] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+        set inst [odb::dbInst_create $::block $buffer scan_en_${level}_buffer_$count]
+        set net [odb::dbNet_create $::block scan_en_${level}_$count]
+        incr count
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        [$inst findITerm Y] connect $net
+        foreach point $group {
+            [lindex $point 2] connect $net
+        }
+        lappend made [list $x $y [$inst findITerm A]]
+    }
+    return $made
+}
+
+set enables {}
+foreach flop $flops {
+    set inst [lindex $flop 0]
+    lappend enables [list [lindex $flop 2] [lindex $flop 3] [$inst findITerm SE]]
+}
+set leaves [buffer_groups $enables $flow(scan_leaf_fanout) leaf]
+set branches [buffer_groups $leaves $flow(scan_branch_fanout) branch]
+
+# a root buffer at the port takes the branches and the clock gates' test
+# enables, so that the port itself drives one input
+set port [$block findBTerm scan_en]
+set port_net [$port getNet]
+set box [$port getBBox]
+set root [odb::dbInst_create $block [$db findMaster $flow(scan_buffer)] scan_en_root_buffer]
+$root setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [$block micronsToDbu 2.0]}]
+$root setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block scan_en_root]
+set gates 0
+foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $root_net
+    incr gates
+}
+[$root findITerm A] connect $port_net
+[$root findITerm Y] connect $root_net
+foreach branch $branches {
+    [lindex $branch 2] connect $root_net
+}
+puts "scan_stitch: scan_en drives a root buffer, [llength $branches] branch and [llength $leaves] leaf buffers and $gates clock gates"
+
+global_connect
+
+write_db $::env(FLOW_OUTPUT).odb
+write_def $::env(FLOW_OUTPUT).def
+write_verilog $::env(FLOW_OUTPUT).v

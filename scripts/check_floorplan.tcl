@@ -1,0 +1,304 @@
+# openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF naming a placed
+# DEF and CHECK_EDIT, if set, a script that changes the design before the checks
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(CHECK_DEF)
+source flow/settings.tcl
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+proc check {passed text} {
+    if {$passed} {
+        puts "check_floorplan: pass  $text"
+    } else {
+        puts "check_floorplan: FAIL  $text"
+        incr ::failures
+    }
+}
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+
+# flow settings
+check [expr {$flow(utilization) == 0.56}] "utilization setting is $flow(utilization)"
+check [expr {$flow(die_aspect) == 1.5}] "die aspect setting is $flow(die_aspect)"
+check [expr {$flow(max_signal_layer) eq "M7" && [regexp {^M[1-7]$} $flow(min_signal_layer)]
+             && [regexp {^M[1-7]-M7$} $flow(clock_layers)]}] \
+    "signals route on $flow(min_signal_layer) to $flow(max_signal_layer), clocks on $flow(clock_layers)"
+check [expr {$flow(supply_layers) eq {M8 M9}}] "supply mesh on $flow(supply_layers)"
+check [expr {$flow(scan_chains) == 8}] "$flow(scan_chains) scan chains set"
+
+# outline and utilization
+set aspect [expr {$die_width / $die_height}]
+check [expr {abs($aspect - 1.5) < 0.005}] [format "die %.2f x %.2f um, aspect %.4f, long edges north and south" \
+    $die_width $die_height $aspect]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {![string match TAPCELL* [$master getName]] && ![$inst isPhysicalOnly]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+check [expr {abs($utilization - 56.0) <= 1.0}] [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    $utilization $cell_area $macro_area $core_area]
+
+# pin sides
+proc edge_of {bterm} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set gaps [list [list west $x] [list east [expr {[$::die xMax] - $x}]] \
+                   [list south $y] [list north [expr {[$::die yMax] - $y}]]]
+    return [list [lindex [lsort -real -index 1 $gaps] 0 0] [microns $x] [microns $y]]
+}
+set sides {
+    s_axis_* west  m_axis_* east
+    apb_* north  pclk north  presetn north  alarm_* north  clk north  rst_n north
+    scan_* south
+}
+set wrong {}
+set where [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} {
+        lappend wrong "$name unplaced"
+        continue
+    }
+    set place [edge_of $bterm]
+    dict set where $name $place
+    set expected ""
+    foreach {pattern side} $sides {
+        if {[string match $pattern $name]} {
+            set expected $side
+            break
+        }
+    }
+    if {$expected eq "" || [lindex $place 0] ne $expected} {
+        lappend wrong "$name on [lindex $place 0], expected [expr {$expected eq "" ? "no port" : $expected}]"
+    }
+}
+check [expr {![llength $wrong]}] "every port on its edge [join $wrong {; }]"
+
+# stream lanes in their bands, valid at the middle
+set core_ly [microns [$core yMin]]
+set band [expr {[microns [$core dy]] / $flow(lanes)}]
+set misplaced {}
+dict for {name place} $where {
+    if {[regexp {^[sm]_axis_tdata\[(\d+)\]$} $name -> bit]} {
+        set lane [expr {$bit / 32}]
+        set y [lindex $place 2]
+        if {$y < $core_ly + $lane * $band || $y > $core_ly + ($lane + 1) * $band} {
+            lappend misplaced "$name outside lane $lane's band"
+        }
+    } elseif {[regexp {^[sm]_axis_tvalid$} $name]} {
+        if {abs([lindex $place 2] - ($core_ly + 2 * $band)) > $band / 4.0} {
+            lappend misplaced "$name away from the middle"
+        }
+    }
+}
+check [expr {![llength $misplaced]}] "stream pins by lane, lane 0 at the south [join $misplaced {; }]"
+
+# north edge order
+set middle [expr {$die_width / 2.0}]
+set apb_east 0.0
+set alarm_west $die_width
+dict for {name place} $where {
+    set x [lindex $place 1]
+    if {[string match apb_* $name]} {
+        set apb_east [expr {max($apb_east, $x)}]
+    } elseif {[string match alarm_* $name]} {
+        set alarm_west [expr {min($alarm_west, $x)}]
+    }
+}
+set clocks_near [expr {abs([lindex [dict get $where clk] 1] - $middle) < 2.0 && abs([lindex [dict get $where rst_n] 1] - $middle) < 2.0}]
+check $clocks_near "clk and rst_n at the middle of the north edge"
+check [expr {$alarm_west > $apb_east}] "alarms east of the apb pins"
+
+# macros
+# the pin edge of each memory faces the cells that its signal pins reach,
+# tie cells aside
+set ports_west {R0 MX}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    check [expr {$halo ne "NULL"}] "$name has a halo"
+
+    set pin_side [expr {[$inst getOrient] in $ports_west ? "west" : "east"}]
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [string match *clk [[$iterm getMTerm] getName]]} continue
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {[[$cell getMaster] isBlock] || [string match TIE* [[$cell getMaster] getName]]} continue
+            set cell_box [$cell getBBox]
+            set sum [expr {$sum + ([$cell_box xMin] + [$cell_box xMax]) / 2.0}]
+            incr count
+        }
+    }
+    # a memory whose cells gather over itself or its pin channel has logic on
+    # both sides, and either edge serves
+    set center [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set offset [expr {$count ? ($sum / $count - $center) / $dbu : 0.0}]
+    set logic_side [expr {$offset < 0 ? "west" : "east"}]
+    set straddles [expr {abs($offset) <= [microns [$box getDX]] / 2.0 + $flow(pin_channel)}]
+    check [expr {$count && ($straddles || $logic_side eq $pin_side)}] \
+        [format "%s pins face %s, its logic lies %+.1f um from its middle (%d pins)" $name $pin_side $offset $count]
+
+    set flush [expr {abs([$box yMin] - [$core yMin]) <= 0.1 * $dbu || abs([$box yMax] - [$core yMax]) <= 0.1 * $dbu}]
+    check $flush "$name flush with the south or north core edge"
+
+    set channel 0
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        set touches [expr {$pin_side eq "west" ? [$area xMax] == [$box xMin] : [$area xMin] == [$box xMax]}]
+        if {$touches && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+            set channel 1
+        }
+    }
+    check $channel "$name has a keep-out over its pin channel"
+
+    if {[regexp {lane\D{0,3}(\d+)} $name -> lane]} {
+        set south [expr {abs([$box yMin] - [$core yMin]) <= 0.1 * $dbu}]
+        check [expr {$south == ($lane < 2)}] "$name of lane $lane on the [expr {$south ? "south" : "north"}] edge"
+    }
+}
+
+# scan chains
+proc loads_of {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            set next [[$inst findITerm Y] getNet]
+            if {$next ne "NULL"} {
+                lappend found {*}[loads_of $next]
+            }
+        } else {
+            lappend found [list pin $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend found [list port $bterm]
+    }
+    return $found
+}
+
+set scan_flops [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} {
+        dict set scan_flops [$inst getName] 0
+    }
+}
+set lengths {}
+set broken {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set ended 0
+    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+        set next NULL
+        foreach entry [loads_of $net] {
+            lassign $entry kind load
+            if {$kind eq "port"} {
+                if {[$load getName] eq "scan_out\[$chain\]"} {
+                    set ended 1
+                }
+            } else {
+                set inst [$load getInst]
+                set pin [[$load getMTerm] getName]
+                if {$pin eq "SI"} {
+                    dict incr scan_flops [$inst getName]
+                    incr length
+                    set next [[$inst findITerm QN] getNet]
+                } elseif {$pin eq "D" && [string match DLL* [[$inst getMaster] getName]]} {
+                    set next [[$inst findITerm Q] getNet]
+                }
+            }
+        }
+        if {$ended} break
+        set net $next
+    }
+    if {!$ended} {
+        lappend broken "chain $chain does not reach scan_out\[$chain\]"
+    }
+    lappend lengths $length
+}
+set unchained [llength [dict keys [dict filter $scan_flops value 0]]]
+set twice [llength [dict keys [dict filter $scan_flops script {name count} {expr {$count > 1}}]]]
+check [expr {![llength $broken]}] "eight chains from scan_in to scan_out [join $broken {; }]"
+check [expr {$unchained == 0 && $twice == 0 && [dict size $scan_flops] > 0}] \
+    "[dict size $scan_flops] scan flops, $unchained off every chain, $twice on more than one"
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+check [expr {$spread <= 4}] "chain lengths $lengths"
+
+# supply layers
+set supply_layers {}
+foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    if {$bterm ne "NULL"} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend supply_layers [[$box getTechLayer] getName]
+            }
+        }
+    }
+}
+check [expr {[lsort -unique $supply_layers] eq "M9"}] "supply pins on [lsort -unique $supply_layers]"
+set mesh {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box getTechLayer] ne "NULL"} {
+                lappend mesh [[$box getTechLayer] getName]
+            }
+        }
+    }
+}
+set mesh [lsort -unique $mesh]
+check [expr {"M8" in $mesh && "M9" in $mesh}] "supply wires on $mesh"
+set high_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > 7} {
+                lappend high_pins [$bterm getName]
+            }
+        }
+    }
+}
+check [expr {![llength $high_pins]}] "signal pins on M7 or below $high_pins"
+
+if {$failures} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"
