@@ -1,0 +1,127 @@
+include tools/own_checks.mk
+
+OWN_DIR ?= build/own-checks
+OWN_LAYOUT ?= $(lastword $(sort $(wildcard $(FLOW_DIR)/[3-6]_*.odb)))
+OWN_NETLIST ?= $(basename $(OWN_LAYOUT)).v
+OWN_CHAINS ?= $(FLOW_DIR)/3_2_scan_stitch.chains
+OWN_SYNTH ?= $(FLOW_DIR)/1_synth.v
+OWN_TIMEOUT ?= 900
+
+OWN_CHECKS := scan-shift reset-x reset-x-netlist slvt-share sidechain-depth clock-tree smoother-slack
+OWN_CASES := scan-shift-case reset-x-case slvt-share-case sidechain-depth-case clock-tree-case smoother-slack-case
+
+.PHONY: own-checks $(OWN_CHECKS) $(OWN_CASES)
+
+# every check and case runs, one at a time, and the summary counts them
+own-checks:
+	@passed=0; failed=0; \
+	for target in $(OWN_CHECKS) $(OWN_CASES); do \
+	  if $(MAKE) --no-print-directory $$target OWN_LAYOUT=$(OWN_LAYOUT); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own-checks: $$target failed"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# a case passes when its check fails and says why
+expect_failure = mkdir -p $(dir $(2)); \
+	if $(1) > $(2) 2>&1; then cat $(2); echo "$@: FAIL the check passed a bad input"; exit 1; fi; \
+	cat $(2); \
+	grep -q $(3) $(2) || { echo "$@: FAIL the check failed, but not on the planted fault"; exit 1; }; \
+	echo "$@: PASS the check fails on the bad input"
+
+# scan shift through every chain
+scan_shift = python3 scripts/scan_shift.py --chains $(OWN_CHAINS) --bench tests/scan/txpm_scan_tb.sv \
+	--simulator "$(OWN_SIM_GATES)" --timeout $(OWN_TIMEOUT)
+
+scan-shift:
+	@$(scan_shift) --netlist $(OWN_NETLIST) --work $(OWN_DIR)/scan-shift
+
+scan-shift-case:
+	@mkdir -p $(OWN_DIR)/scan-shift-case
+	@python3 tests/cases/scan_links_swapped.py $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_DIR)/scan-shift-case/swapped.v
+	@$(call expect_failure,$(scan_shift) --netlist $(OWN_DIR)/scan-shift-case/swapped.v \
+	  --work $(OWN_DIR)/scan-shift-case,$(OWN_DIR)/scan-shift-case.log,'chain 5: FAIL')
+
+# control outputs after the shortest resets
+reset_bench = python3 scripts/sim_bench.py --bench tests/reset/txpm_reset_tb.sv --top txpm_reset_tb --timeout $(OWN_TIMEOUT)
+reset_starts = $(foreach seed,1 2 3 4,"--run=R1-start$(seed)=+case=R1 $(call own_sim_random_start,$(seed))")
+
+reset-x:
+	@$(reset_bench) --name $@ --simulator "$(OWN_SIM)" --work $(OWN_DIR)/$@ \
+	  --run=R1=+case=R1 --run=R2=+case=R2 --run=R3=+case=R3 --run=R4=+case=R4 $(reset_starts)
+
+reset-x-netlist:
+	@$(reset_bench) --name $@ --simulator "$(OWN_SIM_GATES)" --work $(OWN_DIR)/$@ --netlist $(OWN_SYNTH) \
+	  --run=R1=+case=R1 --run=R2=+case=R2 --run=R3=+case=R3 --run=R4=+case=R4
+
+reset-x-case:
+	@$(call expect_failure,$(reset_bench) --name reset-x --simulator "$(OWN_SIM)" --work $(OWN_DIR)/$@ \
+	  --patch tests/cases/reset_alarm_unreset.patch --run=R1=+case=R1 $(reset_starts),$(OWN_DIR)/$@.log,'alarm_overpower [01]*1')
+
+# threshold voltage mix
+slvt-share:
+	@python3 scripts/vt_mix.py $(OWN_NETLIST)
+
+slvt-share-case:
+	@$(call expect_failure,python3 scripts/vt_mix.py tests/cases/slvt_heavy.v,$(OWN_DIR)/$@.log,'SLVT 50.0%')
+
+# side-chain depth
+sidechain_bench = python3 scripts/sim_bench.py --name sidechain-depth --bench tests/sidechain/txpm_sidechain_tb.sv \
+	--top txpm_sidechain_tb --simulator "$(OWN_SIM)" --timeout $(OWN_TIMEOUT)
+
+sidechain-depth:
+	@$(sidechain_bench) --work $(OWN_DIR)/$@
+
+sidechain-depth-case:
+	@$(call expect_failure,$(sidechain_bench) --work $(OWN_DIR)/$@ --patch tests/cases/sidechain_extra_stage.patch,\
+	  $(OWN_DIR)/$@.log,'depth of lanes 0 to 3: 21 21 21 21')
+
+# clock tree, utilization and smoother slack, from one session for each mode
+# and corner; the memories' typical views stand in at every corner
+OWN_SCENES := func_ss func_tt func_ff shift_ss shift_tt shift_ff
+OWN_VIEWS := $(foreach macro,$(MACROS),$(foreach corner,ss tt ff,$(OWN_DIR)/views/$(macro)_$(corner).lib))
+layout_name = $(notdir $(basename $(OWN_LAYOUT)))
+rows_in = $(foreach scene,$(OWN_SCENES),$(OWN_DIR)/$(1)/$(scene).tsv)
+clock_report = python3 scripts/clock_report.py $(1) $(call rows_in,$(2)) --label $(layout_name)
+
+$(OWN_DIR)/views/%_ss.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@sed 's/^\(\s*library\s*(\s*\)$*\s*)/\1$*_ss)/' $< > $@
+
+$(OWN_DIR)/views/%_tt.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@sed 's/^\(\s*library\s*(\s*\)$*\s*)/\1$*_tt)/' $< > $@
+
+$(OWN_DIR)/views/%_ff.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	@sed 's/^\(\s*library\s*(\s*\)$*\s*)/\1$*_ff)/' $< > $@
+
+ROWS := $(call rows_in,clock/$(layout_name))
+CLOCK_CASE_ROWS := $(call rows_in,clock-tree-case/$(layout_name))
+SMOOTHER_CASE_ROWS := $(call rows_in,smoother-slack-case/$(layout_name))
+$(CLOCK_CASE_ROWS): OWN_EDIT = tests/cases/clock_port_register_late.tcl
+$(SMOOTHER_CASE_ROWS): OWN_EDIT = tests/cases/smoother_slow_loop.tcl
+
+$(ROWS) $(CLOCK_CASE_ROWS) $(SMOOTHER_CASE_ROWS): $(OWN_LAYOUT) scripts/clock_tree.tcl constraints/txpm_func.sdc \
+  constraints/txpm_shift.sdc constraints/txpm_common.sdc flow/settings.tcl $(OWN_VIEWS)
+	@test -n "$(OWN_LAYOUT)" || { echo "$(notdir $@): no layout database under $(FLOW_DIR)"; exit 1; }
+	@mkdir -p $(@D)
+	@scene=$(basename $(notdir $@)); \
+	OWN_INPUT=$(OWN_LAYOUT) OWN_CORNER=$${scene##*_} OWN_SDC=constraints/txpm_$${scene%_*}.sdc \
+	  OWN_VIEWS=$(OWN_DIR)/views OWN_EDIT=$(OWN_EDIT) OWN_REPORT=$@.part \
+	  timeout $(OWN_TIMEOUT) $(PNR_RUN) scripts/clock_tree.tcl > $(basename $@).log 2>&1 \
+	  || { tail -5 $(basename $@).log; echo "$$scene: the session ended early, see $(basename $@).log"; exit 1; }
+	@mv $@.part $@
+
+clock-tree smoother-slack:
+	@$(MAKE) -s --no-print-directory $(ROWS) OWN_LAYOUT=$(OWN_LAYOUT) || { echo "$@: FAIL cannot run"; exit 1; }
+	@$(call clock_report,$@,clock/$(layout_name))
+
+clock-tree-case:
+	@$(MAKE) -s --no-print-directory $(CLOCK_CASE_ROWS) OWN_LAYOUT=$(OWN_LAYOUT) || { echo "$@: FAIL cannot run"; exit 1; }
+	@$(call expect_failure,$(call clock_report,clock-tree,$@/$(layout_name)),$(OWN_DIR)/$@.log,\
+	  'FAIL [0-9.]* ps at g_lane\[0\]\.u_lane\.out_data\[0\]')
+
+smoother-slack-case:
+	@$(MAKE) -s --no-print-directory $(SMOOTHER_CASE_ROWS) OWN_LAYOUT=$(OWN_LAYOUT) || { echo "$@: FAIL cannot run"; exit 1; }
+	@$(call expect_failure,$(call clock_report,smoother-slack,$@/$(layout_name)),$(OWN_DIR)/$@.log,'func ss: FAIL')
