@@ -6,3 +6,7 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR ?= laypnr
 PNR_THREADS ?= 4
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -exit
+
+# simulation
+SIM ?= poppy
+simulate_model = mkdir -p $(dir $(3)) && printf '%s\n' $(1) > $(3).f && $(SIM) sim -f $(3).f --top $(2) --seed 1
