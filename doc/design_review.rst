@@ -23,7 +23,7 @@ that covers it.
      - high
      - the synchronized core reset is a term of every clock-gate enable, and
        every enable term comes from a free-running register
-     - ``resets`` (random start state, minimum lengths), four-state reset
+     - ``reset``, ``transfer`` (random start state, minimum lengths), four-state reset
        simulation
    * - R2
      - the mean ring subtracts block sums that were never written after reset
@@ -62,13 +62,13 @@ that covers it.
      - high
      - synchronizers and the in-flight flag are on the free-running branch;
        the gate covers only the holding registers
-     - ``resets`` (reads in the first cycles after each reset)
+     - ``reset`` (reads in the first cycles after each reset)
    * - R7
      - a block end held through an idle cycle is taken twice by the mean unit
      - high
      - every signal from a gated lane register to free-running logic is
        qualified by the step strobe
-     - ``pattern983`` (983.04 Msps pattern, idle cycles after block ends)
+     - ``rate`` (983.04 Msps pattern, idle cycles after block ends)
    * - R8
      - the side-chain depth left out the interpolator's two-step lead, so at
        L = 20 an inter-sample peak (x = -0.5, 0.8, 0.8, -0.5, half point
@@ -99,7 +99,7 @@ that covers it.
      - a report read is granted whenever the read port is free and retried
        only if that cycle writes the same bin; after 128 cycles it ends with
        PSLVERR
-     - ``apb`` (read under a full-rate stream), ``pattern983``
+     - ``apb`` (read under a full-rate stream), ``rate``
    * - C3
      - after an APB reset alone, a core read that was still waiting completes
        later and its data is taken as the answer to a new read
@@ -107,7 +107,7 @@ that covers it.
      - a low synchronized request cancels the waiting access and clears the
        acknowledge; the APB side starts a new request only after it sees the
        acknowledge low
-     - ``resets`` (APB reset during a waiting core read)
+     - ``reset``, ``transfer`` (APB reset during a waiting core read)
    * - C4
      - a disable and enable written during a stream pause are never applied,
        so old samples are sent when the stream resumes
@@ -121,4 +121,4 @@ that covers it.
      - medium
      - block c uses the mean of blocks up to c - 2, counting starts only in
        blocks from 65 on, and the block index travels with the samples
-     - ``histogram``, ``pattern983``
+     - ``histogram``, ``rate``

@@ -130,7 +130,9 @@ APB
 
 The slave follows APB4. Every access takes at least one wait state only when
 it needs the core (histogram, block sums, means and status). Register file
-accesses complete in their first access cycle. ``apb_pslverr`` is raised in
+accesses complete in their first access cycle, except that ``apb_pready`` is
+0 while the APB side is in reset, which lasts up to four pclk edges after
+``presetn`` rises. ``apb_pslverr`` is raised in
 the last access cycle for:
 
 - an address that is not in the map, or not aligned to 4 bytes;

@@ -17,17 +17,24 @@ module txpm_alarm (
 
   logic        over;
   logic        under;
+  logic [3:0]  steps_done;
   logic [15:0] op_count;
   logic [15:0] gain_count;
 
   // compares, one stage after the log of the peak and the smoother
+  // after a core reset the stages hold no sample until sample 0 reaches
+  // them, so the compares count steps and stay low until then
   always_ff @(posedge gated_clk) begin
     if (rst) begin
+      steps_done <= 4'd0;
       over <= 1'b0;
       under <= 1'b0;
     end else begin
-      over <= (log_peak > op_thresh);
-      under <= (gain < gain_thresh);
+      if (steps_done != 4'd15) begin
+        steps_done <= steps_done + 4'd1;
+      end
+      over <= (log_peak > op_thresh) && (steps_done >= 4'd12);
+      under <= (gain < gain_thresh) && (steps_done == 4'd15);
     end
   end
 

@@ -105,6 +105,7 @@ module txpm_report_apb #(
   logic        finish;
   logic        register_write;
   logic        pready_q;
+  logic        fresh_q;
   logic        pslverr_q;
   logic [31:0] prdata_q;
   logic        access_request_q;
@@ -201,15 +202,18 @@ module txpm_report_apb #(
   end
 
   // transfer
-  assign setup = psel && !penable;
+  assign setup = psel && (!penable || fresh_q);
   assign finish = psel && penable && pready_q;
   assign register_write = finish && pwrite && !decode_error && (is_enable || is_lane_register);
 
   // every apb output is a flop, loaded in the setup cycle for a local access
   // and on the acknowledge for a core access
+  // pready is low while the apb side is in reset, and an access whose setup
+  // cycle fell in the reset is decoded in the first cycle after it
   always_ff @(posedge pclk) begin
     if (apb_rst) begin
-      pready_q <= 1'b1;
+      fresh_q <= 1'b1;
+      pready_q <= 1'b0;
       pslverr_q <= 1'b0;
       prdata_q <= '0;
       access_request_q <= 1'b0;
@@ -218,6 +222,11 @@ module txpm_report_apb #(
       high_valid_q <= 1'b0;
       low_valid_q <= 1'b0;
     end else begin
+      fresh_q <= 1'b0;
+      if (fresh_q) begin
+        pready_q <= 1'b1;
+      end
+
       if (finish) begin
         pslverr_q <= 1'b0;
         prdata_q <= '0;
@@ -243,7 +252,7 @@ module txpm_report_apb #(
         end
       end
 
-      if (!pready_q) begin
+      if (!pready_q && !fresh_q) begin
         if (access_request_q && access_ack) begin
           pready_q <= 1'b1;
           access_request_q <= 1'b0;
