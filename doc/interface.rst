@@ -95,7 +95,7 @@ Ports
      - 1 each
      - out
      - pclk
-     -
+     - ``apb_pslverr`` is 0 outside an access's last cycle
    * - ``scan_en``
      - 1
      - in
