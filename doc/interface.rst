@@ -129,10 +129,11 @@ APB
 ---
 
 The slave follows APB4. Every access takes at least one wait state only when
-it needs the core (histogram, block sums, means and status). Register file
-accesses complete in their first access cycle, except that ``apb_pready`` is
-0 while the APB side is in reset, which lasts up to four pclk edges after
-``presetn`` rises. ``apb_pslverr`` is raised in
+it needs the core (histogram, block sums, means and status), or when it
+writes the register file while a configuration copy is in flight (see
+`Configuration copy`_). Other register file accesses complete in their first
+access cycle. ``apb_pready`` is 0 while the APB side is in reset, which lasts
+up to four pclk edges after ``presetn`` rises. ``apb_pslverr`` is raised in
 the last access cycle for:
 
 - an address that is not in the map, or not aligned to 4 bytes;
@@ -324,9 +325,13 @@ Configuration copy
 ------------------
 
 Every write to a RW register marks the register file for copying. The APB
-side copies the whole register file into a holding register and raises a
-request, and the core copies the holding register to its own registers and
-acknowledges. Writes that arrive during a copy are taken by the next one. A
+side raises a request, and the core copies the whole register file to its own
+registers and acknowledges. The register file must not change while the core
+copies it, so a write to a RW register that arrives while the request is high
+and the acknowledge has not been seen waits with ``apb_pready`` low. It is
+performed once the acknowledge is seen, after at most 4 wait states (longer
+only if ``rst_n`` is asserted during the copy), and is carried by the next
+copy. Reads never wait for a copy. A
 write reaches the lanes at most 4 cycles of pclk plus 8 cycles of clk after
 its access phase ends, and at least 2 cycles of pclk plus 2 cycles of clk
 after it. CORE_STATE[1] is 1 from the write until the copy has been

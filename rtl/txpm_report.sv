@@ -65,17 +65,17 @@ module txpm_report #(
   logic                   access_write;
   logic [11:0]            access_address;
   logic [47:0]            access_write_data;
-  logic [LANES-1:0]       hold_enable;
-  logic [LANES-1:0][15:0] hold_limit;
-  logic [LANES-1:0][15:0] hold_scale;
-  logic [LANES-1:0][3:0]  hold_attack;
-  logic [LANES-1:0][3:0]  hold_release;
-  logic [LANES-1:0][6:0]  hold_lookahead;
-  logic [LANES-1:0][15:0] hold_op_thresh;
-  logic [LANES-1:0][15:0] hold_gain_thresh;
-  logic [LANES-1:0][15:0] hold_op_hold;
-  logic [LANES-1:0][15:0] hold_gain_hold;
-  logic [LANES-1:0][31:0] hold_win_len;
+  logic [LANES-1:0]       file_enable;
+  logic [LANES-1:0][15:0] file_limit;
+  logic [LANES-1:0][15:0] file_scale;
+  logic [LANES-1:0][3:0]  file_attack;
+  logic [LANES-1:0][3:0]  file_release;
+  logic [LANES-1:0][6:0]  file_lookahead;
+  logic [LANES-1:0][15:0] file_op_thresh;
+  logic [LANES-1:0][15:0] file_gain_thresh;
+  logic [LANES-1:0][15:0] file_op_hold;
+  logic [LANES-1:0][15:0] file_gain_hold;
+  logic [LANES-1:0][31:0] file_win_len;
   logic                   core_in_reset_sync;
   logic                   config_ack_sync;
   logic                   access_ack_sync;
@@ -137,6 +137,7 @@ module txpm_report #(
   ) u_apb (
     .pclk              (pclk),
     .apb_rst           (apb_rst),
+    .scan_en           (scan_en),
     .psel              (psel),
     .penable           (penable),
     .pwrite            (pwrite),
@@ -150,17 +151,17 @@ module txpm_report #(
     .config_ack        (config_ack_sync),
     .access_ack        (access_ack_sync),
     .config_request    (config_request),
-    .hold_enable       (hold_enable),
-    .hold_limit        (hold_limit),
-    .hold_scale        (hold_scale),
-    .hold_attack       (hold_attack),
-    .hold_release      (hold_release),
-    .hold_lookahead    (hold_lookahead),
-    .hold_op_thresh    (hold_op_thresh),
-    .hold_gain_thresh  (hold_gain_thresh),
-    .hold_op_hold      (hold_op_hold),
-    .hold_gain_hold    (hold_gain_hold),
-    .hold_win_len      (hold_win_len),
+    .file_enable       (file_enable),
+    .file_limit        (file_limit),
+    .file_scale        (file_scale),
+    .file_attack       (file_attack),
+    .file_release      (file_release),
+    .file_lookahead    (file_lookahead),
+    .file_op_thresh    (file_op_thresh),
+    .file_gain_thresh  (file_gain_thresh),
+    .file_op_hold      (file_op_hold),
+    .file_gain_hold    (file_gain_hold),
+    .file_win_len      (file_win_len),
     .access_request    (access_request),
     .access_write      (access_write),
     .access_address    (access_address),
@@ -177,17 +178,17 @@ module txpm_report #(
     .core_rst          (core_rst),
     .config_request    (config_request_sync),
     .config_ack        (config_ack),
-    .hold_enable       (hold_enable),
-    .hold_limit        (hold_limit),
-    .hold_scale        (hold_scale),
-    .hold_attack       (hold_attack),
-    .hold_release      (hold_release),
-    .hold_lookahead    (hold_lookahead),
-    .hold_op_thresh    (hold_op_thresh),
-    .hold_gain_thresh  (hold_gain_thresh),
-    .hold_op_hold      (hold_op_hold),
-    .hold_gain_hold    (hold_gain_hold),
-    .hold_win_len      (hold_win_len),
+    .hold_enable       (file_enable),
+    .hold_limit        (file_limit),
+    .hold_scale        (file_scale),
+    .hold_attack       (file_attack),
+    .hold_release      (file_release),
+    .hold_lookahead    (file_lookahead),
+    .hold_op_thresh    (file_op_thresh),
+    .hold_gain_thresh  (file_gain_thresh),
+    .hold_op_hold      (file_op_hold),
+    .hold_gain_hold    (file_gain_hold),
+    .hold_win_len      (file_win_len),
     .cfg_enable        (cfg_enable),
     .cfg_limit         (cfg_limit),
     .cfg_scale         (cfg_scale),

@@ -3,6 +3,7 @@ module txpm_report_apb #(
 ) (
   input  logic                   pclk,
   input  logic                   apb_rst,
+  input  logic                   scan_en,
   input  logic                   psel,
   input  logic                   penable,
   input  logic                   pwrite,
@@ -18,17 +19,17 @@ module txpm_report_apb #(
   input  logic                   access_ack,
 
   output logic                   config_request,
-  output logic [LANES-1:0]       hold_enable,
-  output logic [LANES-1:0][15:0] hold_limit,
-  output logic [LANES-1:0][15:0] hold_scale,
-  output logic [LANES-1:0][3:0]  hold_attack,
-  output logic [LANES-1:0][3:0]  hold_release,
-  output logic [LANES-1:0][6:0]  hold_lookahead,
-  output logic [LANES-1:0][15:0] hold_op_thresh,
-  output logic [LANES-1:0][15:0] hold_gain_thresh,
-  output logic [LANES-1:0][15:0] hold_op_hold,
-  output logic [LANES-1:0][15:0] hold_gain_hold,
-  output logic [LANES-1:0][31:0] hold_win_len,
+  output logic [LANES-1:0]       file_enable,
+  output logic [LANES-1:0][15:0] file_limit,
+  output logic [LANES-1:0][15:0] file_scale,
+  output logic [LANES-1:0][3:0]  file_attack,
+  output logic [LANES-1:0][3:0]  file_release,
+  output logic [LANES-1:0][6:0]  file_lookahead,
+  output logic [LANES-1:0][15:0] file_op_thresh,
+  output logic [LANES-1:0][15:0] file_gain_thresh,
+  output logic [LANES-1:0][15:0] file_op_hold,
+  output logic [LANES-1:0][15:0] file_gain_hold,
+  output logic [LANES-1:0][31:0] file_win_len,
 
   output logic                   access_request,
   output logic                   access_write,
@@ -56,7 +57,22 @@ module txpm_report_apb #(
   localparam logic [3:0] MEAN_HIGH   = 4'd13;
   localparam logic [3:0] LOG_MEAN    = 4'd14;
 
+  // lane register reset values
+  localparam logic [15:0] LIMIT_RESET       = 16'h7800;
+  localparam logic [15:0] SCALE_RESET       = 16'h0000;
+  localparam logic [3:0]  ATTACK_RESET      = 4'd0;
+  localparam logic [3:0]  RELEASE_RESET     = 4'd4;
+  localparam logic [6:0]  LOOKAHEAD_RESET   = 7'd20;
+  localparam logic [15:0] OP_THRESH_RESET   = 16'hffff;
+  localparam logic [15:0] GAIN_THRESH_RESET = 16'h8000;
+  localparam logic [15:0] OP_HOLD_RESET     = 16'h0000;
+  localparam logic [15:0] GAIN_HOLD_RESET   = 16'h0000;
+  localparam logic [31:0] WIN_LEN_RESET     = 32'h0000_0100;
+
   // register file
+  // every byte is written on its own gated clock, so a register is written
+  // from several clocked processes
+  /* verilator lint_off MULTIDRIVEN */
   logic [LANES-1:0]       enable_q;
   logic [LANES-1:0][15:0] limit_q;
   logic [LANES-1:0][15:0] scale_q;
@@ -68,6 +84,22 @@ module txpm_report_apb #(
   logic [LANES-1:0][15:0] op_hold_q;
   logic [LANES-1:0][15:0] gain_hold_q;
   logic [LANES-1:0][31:0] win_len_q;
+  /* verilator lint_on MULTIDRIVEN */
+
+  // register file writes and byte clocks
+  logic                            enable_write;
+  logic [LANES-1:0][WIN_LEN:LIMIT] lane_write;
+  logic                            enable_clk;
+  logic [LANES-1:0][1:0]           limit_clk;
+  logic [LANES-1:0][1:0]           scale_clk;
+  logic [LANES-1:0]                attack_clk;
+  logic [LANES-1:0]                release_clk;
+  logic [LANES-1:0]                lookahead_clk;
+  logic [LANES-1:0][1:0]           op_thresh_clk;
+  logic [LANES-1:0][1:0]           gain_thresh_clk;
+  logic [LANES-1:0][1:0]           op_hold_clk;
+  logic [LANES-1:0][1:0]           gain_hold_clk;
+  logic [LANES-1:0][3:0]           win_len_clk;
 
   // decode
   logic        in_global;
@@ -97,13 +129,14 @@ module txpm_report_apb #(
   logic        readable;
   logic        needs_core;
   logic        decode_error;
+  logic        file_write;
   logic [31:0] register_data;
-  logic [31:0] written_word;
 
   // transfer state
   logic        setup;
   logic        finish;
   logic        register_write;
+  logic        write_wait_q;
   logic        pready_q;
   logic        fresh_q;
   logic        pslverr_q;
@@ -125,8 +158,9 @@ module txpm_report_apb #(
 
   // configuration copy
   logic        dirty_q;
-  logic        loaded_q;
+  logic        copy_start_q;
   logic        config_request_q;
+  logic        request_next;
   logic        copy_in_flight;
 
   // address map
@@ -163,6 +197,7 @@ module txpm_report_apb #(
     readable = is_id || is_enable || is_core_state || is_lane_register || is_core_read || in_memory;
 
     decode_error = paddr[1:0] != 2'b00 || (pwrite ? !writable : !readable);
+    file_write = pwrite && !decode_error && (is_enable || is_lane_register);
     needs_core = !decode_error
                  && (pwrite ? is_command || is_hist_high_write : (is_core_read || in_memory) && !high_hit);
   end
@@ -193,26 +228,21 @@ module txpm_report_apb #(
     end
   end
 
-  // byte strobes over the register as it reads
-  always_comb begin
-    for (int byte_index = 0; byte_index < 4; byte_index++) begin
-      written_word[byte_index*8 +: 8] = pstrb[byte_index] ? pwdata[byte_index*8 +: 8]
-                                                          : register_data[byte_index*8 +: 8];
-    end
-  end
-
   // transfer
   assign setup = psel && (!penable || fresh_q);
   assign finish = psel && penable && pready_q;
-  assign register_write = finish && pwrite && !decode_error && (is_enable || is_lane_register);
+  assign register_write = finish && file_write;
 
   // every apb output is a flop, loaded in the setup cycle for a local access
   // and on the acknowledge for a core access
   // pready is low while the apb side is in reset, and an access whose setup
   // cycle fell in the reset is decoded in the first cycle after it
+  // a register file write that meets a copy in flight waits until the
+  // acknowledge is seen
   always_ff @(posedge pclk) begin
     if (apb_rst) begin
       fresh_q <= 1'b1;
+      write_wait_q <= 1'b0;
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
       prdata_q <= '0;
@@ -249,11 +279,20 @@ module txpm_report_apb #(
         end else begin
           pslverr_q <= decode_error;
           prdata_q <= pwrite || decode_error ? 32'd0 : register_data;
+          if (file_write && request_next) begin
+            pready_q <= 1'b0;
+            write_wait_q <= 1'b1;
+          end
         end
       end
 
       if (!pready_q && !fresh_q) begin
-        if (access_request_q && access_ack) begin
+        if (write_wait_q) begin
+          if (!request_next) begin
+            pready_q <= 1'b1;
+            write_wait_q <= 1'b0;
+          end
+        end else if (access_request_q && access_ack) begin
           pready_q <= 1'b1;
           access_request_q <= 1'b0;
           pslverr_q <= access_error;
@@ -298,93 +337,262 @@ module txpm_report_apb #(
   end
 
   // register file write
-  always_ff @(posedge pclk) begin
+  // each byte is clocked only by its own write or by the reset, and takes
+  // pwdata with no path back from its output. The gate enables are decoded
+  // from the bus and pready_q, so they settle before the edge that takes
+  // the write
+  always_comb begin
+    enable_write = register_write && is_enable;
+    for (int index = 0; index < LANES; index++) begin
+      for (int word = 0; word <= 32'(WIN_LEN); word++) begin
+        lane_write[index][word] = register_write && is_lane_register && 32'(lane) == index && 32'(offset) == word;
+      end
+    end
+  end
+
+  txpm_clock_gate u_enable_gate (
+    .clk         (pclk),
+    .enable      ((enable_write && pstrb[0]) || apb_rst),
+    .test_enable (scan_en),
+    .gated_clk   (enable_clk)
+  );
+
+  always_ff @(posedge enable_clk) begin
     if (apb_rst) begin
       enable_q <= '0;
-      for (int index = 0; index < LANES; index++) begin
-        limit_q[index] <= 16'h7800;
-        scale_q[index] <= 16'h0000;
-        attack_q[index] <= 4'd0;
-        release_q[index] <= 4'd4;
-        lookahead_q[index] <= 7'd20;
-        op_thresh_q[index] <= 16'hffff;
-        gain_thresh_q[index] <= 16'h8000;
-        op_hold_q[index] <= 16'h0000;
-        gain_hold_q[index] <= 16'h0000;
-        win_len_q[index] <= 32'h0000_0100;
+    end else begin
+      enable_q <= pwdata[LANES-1:0];
+    end
+  end
+
+  for (genvar lane_index = 0; lane_index < LANES; lane_index++) begin : g_lane
+    // limit and scale
+    for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_limit
+      txpm_clock_gate u_gate (
+        .clk         (pclk),
+        .enable      ((lane_write[lane_index][LIMIT] && pstrb[byte_index]) || apb_rst),
+        .test_enable (scan_en),
+        .gated_clk   (limit_clk[lane_index][byte_index])
+      );
+
+      always_ff @(posedge limit_clk[lane_index][byte_index]) begin
+        if (apb_rst) begin
+          limit_q[lane_index][byte_index*8 +: 8] <= LIMIT_RESET[byte_index*8 +: 8];
+        end else begin
+          limit_q[lane_index][byte_index*8 +: 8] <= pwdata[byte_index*8 +: 8];
+        end
       end
-    end else if (register_write) begin
-      if (is_enable) begin
-        enable_q <= written_word[LANES-1:0];
+    end
+
+    for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_scale
+      txpm_clock_gate u_gate (
+        .clk         (pclk),
+        .enable      ((lane_write[lane_index][SCALE] && pstrb[byte_index]) || apb_rst),
+        .test_enable (scan_en),
+        .gated_clk   (scale_clk[lane_index][byte_index])
+      );
+
+      always_ff @(posedge scale_clk[lane_index][byte_index]) begin
+        if (apb_rst) begin
+          scale_q[lane_index][byte_index*8 +: 8] <= SCALE_RESET[byte_index*8 +: 8];
+        end else begin
+          scale_q[lane_index][byte_index*8 +: 8] <= pwdata[byte_index*8 +: 8];
+        end
+      end
+    end
+
+    // shifts, a byte each
+    txpm_clock_gate u_attack_gate (
+      .clk         (pclk),
+      .enable      ((lane_write[lane_index][SHIFTS] && pstrb[0]) || apb_rst),
+      .test_enable (scan_en),
+      .gated_clk   (attack_clk[lane_index])
+    );
+
+    always_ff @(posedge attack_clk[lane_index]) begin
+      if (apb_rst) begin
+        attack_q[lane_index] <= ATTACK_RESET;
       end else begin
-        case (offset)
-          LIMIT:       limit_q[lane] <= written_word[15:0];
-          SCALE:       scale_q[lane] <= written_word[15:0];
-          SHIFTS: begin
-            attack_q[lane] <= written_word[3:0];
-            release_q[lane] <= written_word[11:8];
-          end
-          LOOKAHEAD:   lookahead_q[lane] <= written_word[6:0];
-          OP_THRESH:   op_thresh_q[lane] <= written_word[15:0];
-          GAIN_THRESH: gain_thresh_q[lane] <= written_word[15:0];
-          OP_HOLD:     op_hold_q[lane] <= written_word[15:0];
-          GAIN_HOLD:   gain_hold_q[lane] <= written_word[15:0];
-          default:     win_len_q[lane] <= written_word;
-        endcase
+        attack_q[lane_index] <= pwdata[3:0];
+      end
+    end
+
+    txpm_clock_gate u_release_gate (
+      .clk         (pclk),
+      .enable      ((lane_write[lane_index][SHIFTS] && pstrb[1]) || apb_rst),
+      .test_enable (scan_en),
+      .gated_clk   (release_clk[lane_index])
+    );
+
+    always_ff @(posedge release_clk[lane_index]) begin
+      if (apb_rst) begin
+        release_q[lane_index] <= RELEASE_RESET;
+      end else begin
+        release_q[lane_index] <= pwdata[11:8];
+      end
+    end
+
+    // look-ahead
+    txpm_clock_gate u_lookahead_gate (
+      .clk         (pclk),
+      .enable      ((lane_write[lane_index][LOOKAHEAD] && pstrb[0]) || apb_rst),
+      .test_enable (scan_en),
+      .gated_clk   (lookahead_clk[lane_index])
+    );
+
+    always_ff @(posedge lookahead_clk[lane_index]) begin
+      if (apb_rst) begin
+        lookahead_q[lane_index] <= LOOKAHEAD_RESET;
+      end else begin
+        lookahead_q[lane_index] <= pwdata[6:0];
+      end
+    end
+
+    // alarm thresholds and holds
+    for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_op_thresh
+      txpm_clock_gate u_gate (
+        .clk         (pclk),
+        .enable      ((lane_write[lane_index][OP_THRESH] && pstrb[byte_index]) || apb_rst),
+        .test_enable (scan_en),
+        .gated_clk   (op_thresh_clk[lane_index][byte_index])
+      );
+
+      always_ff @(posedge op_thresh_clk[lane_index][byte_index]) begin
+        if (apb_rst) begin
+          op_thresh_q[lane_index][byte_index*8 +: 8] <= OP_THRESH_RESET[byte_index*8 +: 8];
+        end else begin
+          op_thresh_q[lane_index][byte_index*8 +: 8] <= pwdata[byte_index*8 +: 8];
+        end
+      end
+    end
+
+    for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_gain_thresh
+      txpm_clock_gate u_gate (
+        .clk         (pclk),
+        .enable      ((lane_write[lane_index][GAIN_THRESH] && pstrb[byte_index]) || apb_rst),
+        .test_enable (scan_en),
+        .gated_clk   (gain_thresh_clk[lane_index][byte_index])
+      );
+
+      always_ff @(posedge gain_thresh_clk[lane_index][byte_index]) begin
+        if (apb_rst) begin
+          gain_thresh_q[lane_index][byte_index*8 +: 8] <= GAIN_THRESH_RESET[byte_index*8 +: 8];
+        end else begin
+          gain_thresh_q[lane_index][byte_index*8 +: 8] <= pwdata[byte_index*8 +: 8];
+        end
+      end
+    end
+
+    for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_op_hold
+      txpm_clock_gate u_gate (
+        .clk         (pclk),
+        .enable      ((lane_write[lane_index][OP_HOLD] && pstrb[byte_index]) || apb_rst),
+        .test_enable (scan_en),
+        .gated_clk   (op_hold_clk[lane_index][byte_index])
+      );
+
+      always_ff @(posedge op_hold_clk[lane_index][byte_index]) begin
+        if (apb_rst) begin
+          op_hold_q[lane_index][byte_index*8 +: 8] <= OP_HOLD_RESET[byte_index*8 +: 8];
+        end else begin
+          op_hold_q[lane_index][byte_index*8 +: 8] <= pwdata[byte_index*8 +: 8];
+        end
+      end
+    end
+
+    for (genvar byte_index = 0; byte_index < 2; byte_index++) begin : g_gain_hold
+      txpm_clock_gate u_gate (
+        .clk         (pclk),
+        .enable      ((lane_write[lane_index][GAIN_HOLD] && pstrb[byte_index]) || apb_rst),
+        .test_enable (scan_en),
+        .gated_clk   (gain_hold_clk[lane_index][byte_index])
+      );
+
+      always_ff @(posedge gain_hold_clk[lane_index][byte_index]) begin
+        if (apb_rst) begin
+          gain_hold_q[lane_index][byte_index*8 +: 8] <= GAIN_HOLD_RESET[byte_index*8 +: 8];
+        end else begin
+          gain_hold_q[lane_index][byte_index*8 +: 8] <= pwdata[byte_index*8 +: 8];
+        end
+      end
+    end
+
+    // window length
+    for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_win_len
+      txpm_clock_gate u_gate (
+        .clk         (pclk),
+        .enable      ((lane_write[lane_index][WIN_LEN] && pstrb[byte_index]) || apb_rst),
+        .test_enable (scan_en),
+        .gated_clk   (win_len_clk[lane_index][byte_index])
+      );
+
+      always_ff @(posedge win_len_clk[lane_index][byte_index]) begin
+        if (apb_rst) begin
+          win_len_q[lane_index][byte_index*8 +: 8] <= WIN_LEN_RESET[byte_index*8 +: 8];
+        end else begin
+          win_len_q[lane_index][byte_index*8 +: 8] <= pwdata[byte_index*8 +: 8];
+        end
       end
     end
   end
 
   // configuration copy
-  // the holding register is loaded a cycle ahead of the request, and a new
-  // copy starts only once the acknowledge is seen low
+  // the core copies straight from the register file, which must stay still
+  // from the rise of the request until the acknowledge is seen. The request
+  // rises a cycle after the copy starts, which keeps the write-to-lane
+  // latency that the interface states, and a write taken in that cycle holds
+  // it back one more cycle.
+  // an apb reset is not held off. The core takes its copy within four clk
+  // edges of the request, well inside a pclk period, so the reset reaches
+  // the file only after the copy
+  always_comb begin
+    if (config_request_q) begin
+      request_next = !config_ack && !core_in_reset;
+    end else begin
+      request_next = copy_start_q && !core_in_reset && !register_write;
+    end
+  end
+
+  // a new copy starts only once the acknowledge is seen low
   always_ff @(posedge pclk) begin
     if (apb_rst) begin
       dirty_q <= 1'b1;
-      loaded_q <= 1'b0;
+      copy_start_q <= 1'b0;
       config_request_q <= 1'b0;
     end else begin
-      if (config_request_q) begin
-        if (config_ack || core_in_reset) begin
-          config_request_q <= 1'b0;
-        end
-      end else if (loaded_q) begin
-        loaded_q <= 1'b0;
-        config_request_q <= !core_in_reset;
-      end else if (dirty_q && !config_ack && !core_in_reset) begin
-        loaded_q <= 1'b1;
-        dirty_q <= 1'b0;
+      config_request_q <= request_next;
+      if (copy_start_q) begin
+        copy_start_q <= !request_next && !core_in_reset;
+      end else if (!config_request_q && dirty_q && !config_ack && !core_in_reset) begin
+        copy_start_q <= 1'b1;
       end
 
       // a core reset clears the core copy, so it is sent again afterwards
       if (register_write || core_in_reset) begin
         dirty_q <= 1'b1;
+      end else if (request_next && !config_request_q) begin
+        dirty_q <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge pclk) begin
-    if (!config_request_q && !loaded_q && dirty_q && !config_ack && !core_in_reset) begin
-      hold_enable <= enable_q;
-      hold_limit <= limit_q;
-      hold_scale <= scale_q;
-      hold_attack <= attack_q;
-      hold_release <= release_q;
-      hold_lookahead <= lookahead_q;
-      hold_op_thresh <= op_thresh_q;
-      hold_gain_thresh <= gain_thresh_q;
-      hold_op_hold <= op_hold_q;
-      hold_gain_hold <= gain_hold_q;
-      hold_win_len <= win_len_q;
-    end
-  end
-
-  assign copy_in_flight = dirty_q || loaded_q || config_request_q;
+  assign copy_in_flight = dirty_q || copy_start_q || config_request_q;
 
   assign prdata = prdata_q;
   assign pready = pready_q;
   assign pslverr = pslverr_q;
   assign config_request = config_request_q;
+  assign file_enable = enable_q;
+  assign file_limit = limit_q;
+  assign file_scale = scale_q;
+  assign file_attack = attack_q;
+  assign file_release = release_q;
+  assign file_lookahead = lookahead_q;
+  assign file_op_thresh = op_thresh_q;
+  assign file_gain_thresh = gain_thresh_q;
+  assign file_op_hold = op_hold_q;
+  assign file_gain_hold = gain_hold_q;
+  assign file_win_len = win_len_q;
   assign access_request = access_request_q;
   assign access_write = access_write_q;
   assign access_address = access_address_q;
