@@ -100,15 +100,24 @@ module txpm_reset_tb;
                       m_axis_tvalid, alarm_overpower, alarm_gain));
   endtask
 
+  // pready is 0 until the apb side leaves its reset, four pclk edges after
+  // presetn rises, and 1 from then on while no access is made
+  int apb_edges = 0;
+
   task automatic check_apb(bit at_reset);
     if ($isunknown({apb_pready, apb_pslverr}))
       fault($sformatf("apb_pready %b, apb_pslverr %b", apb_pready, apb_pslverr));
-    else if (at_reset && {apb_pready, apb_pslverr} != 2'b10)
-      fault($sformatf("apb_pready %b, apb_pslverr %b, not the reset values", apb_pready, apb_pslverr));
+    else if (at_reset && apb_pslverr != 1'b0)
+      fault($sformatf("apb_pslverr %b, not the reset value", apb_pslverr));
+    else if (at_reset && apb_edges > 5 && apb_pready != 1'b1)
+      fault($sformatf("apb_pready %b, not the idle value", apb_pready));
   endtask
 
   always @(posedge clk) if (core_watched) check_core(quiet);
-  always @(posedge pclk) if (apb_watched) check_apb(quiet);
+  always @(posedge pclk) begin
+    apb_edges = presetn ? apb_edges + 1 : 0;
+    if (apb_watched) check_apb(quiet);
+  end
 
   // stream of random beats
   always @(negedge clk) begin
