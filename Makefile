@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 TOP := txpm
 FLOW_DIR ?= build/flow
@@ -14,13 +15,18 @@ MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64
 VIEWS := $(foreach macro,$(MACROS),$(FLOW_DIR)/views/$(macro)_ss.lib $(FLOW_DIR)/views/$(macro)_ff.lib)
 STAMPS := $(FLOW_DIR)/stamps
 
-.PHONY: synth floorplan place ci-flow flow-check check-floorplan check-floorplan-case FORCE
+.PHONY: synth floorplan place cts route gds final image signoff ci-flow flow-check check-floorplan check-floorplan-case FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_3_scan_swap.odb
 place: $(FLOW_DIR)/3_4_place_detail.odb
+cts: $(FLOW_DIR)/4_1_cts.odb
+route: $(FLOW_DIR)/5_2_route.odb
+gds: $(FLOW_DIR)/6_final.gds
+final: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
+image: doc/layout.png
 ci-flow: flow-check check-floorplan check-floorplan-case
 
 # content stamps
@@ -63,13 +69,14 @@ $(FLOW_DIR)/views/%_ff.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # each stage reads the database of the one before it and writes its own
 # database, DEF and netlist; the next stage depends on the DEF's content
 SETUP := flow/setup.tcl flow/settings.tcl
+MODES := func $(FUNC_SDC) shift $(SHIFT_SDC)
 stage_inputs = $(call stamp,flow/$(1).tcl $(SETUP)) $(STAMPS)/constraints.sha256 $(VIEWS)
 
 define pnr
 	@mkdir -p $(FLOW_DIR)
 	@echo "flow: $(3)"
 	@FLOW_INPUT=$(if $(2),$(FLOW_DIR)/$(2).odb) FLOW_NETLIST=$(FLOW_DIR)/1_synth.v FLOW_SDC=$(FUNC_SDC) \
-	  FLOW_VIEWS=$(FLOW_DIR)/views FLOW_OUTPUT=$(FLOW_DIR)/$(3) \
+	  FLOW_MODES="$(MODES)" FLOW_VIEWS=$(FLOW_DIR)/views FLOW_OUTPUT=$(FLOW_DIR)/$(3) $(4) \
 	  $(PNR_RUN) flow/$(1).tcl > $(FLOW_DIR)/$(3).log 2>&1 \
 	  || { tail -30 $(FLOW_DIR)/$(3).log; exit 1; }
 endef
@@ -95,6 +102,63 @@ $(FLOW_DIR)/3_3_place_repair.odb: $(call stamp,$(FLOW_DIR)/3_2_scan_stitch.def) 
 $(FLOW_DIR)/3_4_place_detail.odb: $(call stamp,$(FLOW_DIR)/3_3_place_repair.def) $(call stage_inputs,place_detail)
 	$(call pnr,place_detail,3_3_place_repair,3_4_place_detail)
 
+# clock tree, routing and fill
+# from the tree on, stages read both modes and their own reports
+timed_inputs = $(call stage_inputs,$(1)) $(call stamp,flow/reports.tcl)
+
+$(FLOW_DIR)/4_1_cts.odb: $(call stamp,$(FLOW_DIR)/3_4_place_detail.def) $(call timed_inputs,cts)
+	$(call pnr,cts,3_4_place_detail,4_1_cts)
+
+$(FLOW_DIR)/5_1_grt.odb: $(call stamp,$(FLOW_DIR)/4_1_cts.def) $(call timed_inputs,global_route)
+	$(call pnr,global_route,4_1_cts,5_1_grt)
+
+$(FLOW_DIR)/5_2_route.odb: $(call stamp,$(FLOW_DIR)/5_1_grt.def) $(call timed_inputs,detail_route)
+	$(call pnr,detail_route,5_1_grt,5_2_route)
+
+$(FLOW_DIR)/5_3_fill.odb: $(call stamp,$(FLOW_DIR)/5_2_route.def) $(call stage_inputs,fill)
+	$(call pnr,fill,5_2_route,5_3_fill)
+
+# eco
+# the routed layout is extracted in a session of its own, and the eco round
+# repairs what that timing shows
+$(FLOW_DIR)/5_4_extract.spef: $(call stamp,$(FLOW_DIR)/5_3_fill.def) $(call stage_inputs,extract)
+	$(call pnr,extract,5_3_fill,5_4_extract)
+
+$(FLOW_DIR)/6_1_eco.odb: $(call stamp,$(FLOW_DIR)/5_3_fill.def $(FLOW_DIR)/5_4_extract.spef) $(call timed_inputs,eco)
+	$(call pnr,eco,5_3_fill,6_1_eco,FLOW_PARASITICS=$(FLOW_DIR)/5_4_extract.spef)
+
+# final layout
+$(FLOW_DIR)/6_final.odb: $(call stamp,$(FLOW_DIR)/6_1_eco.def) $(call timed_inputs,final)
+	$(call pnr,final,6_1_eco,6_final)
+
+# the memories have no drawn layout and stay empty cells, as black boxes
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_DIR)/6_final.gds: $(call stamp,$(FLOW_DIR)/6_final.def flow/gds.py)
+	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(TOP) -rd def_file=$(FLOW_DIR)/6_final.def -rd gds_file=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(CELL_LEFS)" -rd cells="$(CELL_GDS)" \
+	  -rd allow_empty="fake.*" > $(FLOW_DIR)/6_final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final_gds.log; exit 1; }
+	@grep '^gds:' $(FLOW_DIR)/6_final_gds.log
+
+doc/layout.png: $(call stamp,$(FLOW_DIR)/6_final.def flow/image.tcl flow/palette.py)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_WIDTH=800 IMAGE_FILE=$(FLOW_DIR)/layout.png \
+	  $(OPENROAD) -exit flow/image.tcl > $(FLOW_DIR)/layout.log 2>&1 || { tail -20 $(FLOW_DIR)/layout.log; exit 1; }
+	$(KLAYOUT) -zz -r flow/palette.py -rd source=$(FLOW_DIR)/layout.png -rd target=$@
+
+# sign-off
+# the whole run takes about 25 minutes and up to 36 GB, so nothing else
+# heavy should run beside it; the project's own checks follow if the
+# Makefile has them, and SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_OUT ?= build/signoff-full
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+
+signoff: final image
+	signoff run signoff/txpm.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@$(MAKE) -q own-checks > /dev/null 2>&1; if [ $$? -ne 2 ]; then $(MAKE) own-checks; fi
+
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
 # checks of the placed design
@@ -118,3 +182,32 @@ check-floorplan-case: $(CHECK_DEF)
 	  echo "check-floorplan-case: the check passed a pin on the wrong edge"; exit 1; fi
 	@grep -q 'FAIL.*m_axis_tvalid on west' $(FLOW_DIR)/check_case.log || { tail -20 $(FLOW_DIR)/check_case.log; exit 1; }
 	@echo "check-floorplan-case: fails as it must"
+
+# simulation
+# the model's self-test and the testbench runs, outside the sign-off command
+SIM_DIR ?= build/sim
+BENCH_RUNS := workload rate reset transfer histogram lookahead lanes apb
+
+.PHONY: model-test bench ci signoff-function
+
+model-test:
+	@mkdir -p $(SIM_DIR)
+	$(call simulate_model,model/txpm_model_pkg.sv model/txpm_model_selftest.sv,txpm_model_selftest,$(SIM_DIR)/model) > $(SIM_DIR)/model.log 2>&1 \
+	  || { tail -20 $(SIM_DIR)/model.log; exit 1; }
+	@grep -q '^SELFTEST PASS' $(SIM_DIR)/model.log || { tail -20 $(SIM_DIR)/model.log; exit 1; }
+	@echo "model-test: SELFTEST PASS"
+
+# landing checks
+ci:
+	CI_FUNCTION_CHECKS=$(CI_FUNCTION_CHECKS) scripts/ci.sh
+
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+# equivalence
+include tools/equivalence.mk
+
+.PHONY: equivalence
+equivalence: $(FLOW_DIR)/3_2_scan_stitch.odb
+	@$(call equivalence_run,$<,$(EQUIVALENCE_DIR),)
+
+include scripts/own_checks.mk

@@ -22,12 +22,15 @@ set flow(tap_master) TAPCELL_ASAP7_75t_L
 set flow(tap_distance) 25
 
 # power grid
-# straps as width, pitch and offset in um
+# straps as width, pitch and offset in um; the close M5 straps halve the
+# current through each via stack down to the rails, and the M7 to M9 straps
+# at 5.4 um keep the static drop under 2% at about 8 W/mm2
 set flow(rail_width) 0.018
-set flow(m5_strap) {0.12 2.7 0.3}
+set flow(m5_strap) {0.12 1.35 0.3}
 set flow(m6_strap) {0.288 2.7 0.513}
-set flow(m8_strap) {1.6 21.6 2.7}
-set flow(m9_strap) {1.6 21.6 2.7}
+set flow(m7_strap) {0.544 5.4 2.7}
+set flow(m8_strap) {1.6 5.4 2.7}
+set flow(m9_strap) {1.6 5.4 2.7}
 
 # routing
 set flow(clock_layers) M4-M7
@@ -45,3 +48,45 @@ set flow(lockup_master) DLLx1_ASAP7_75t_L
 set flow(scan_buffer) BUFx4_ASAP7_75t_L
 set flow(scan_leaf_fanout) 32
 set flow(scan_branch_fanout) 8
+
+# clock tree
+# SLVT buffers keep the insertion delay, and with it the derated part of each
+# clock path, short; the slew aim is the 60 ps that sign-off allows at TT, met
+# here at SS; the skew bound keeps the port registers within 30 ps of the mean
+set flow(clock_wire_layer) M5
+set flow(clock_root_buffer) BUFx16f_ASAP7_75t_SL
+set flow(clock_buffers) {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set flow(clock_leaf_buffer) BUFx8_ASAP7_75t_SL
+set flow(macro_clock_buffer) BUFx12f_ASAP7_75t_SL
+set flow(clock_max_skew) 30
+set flow(clock_max_slew) 60
+set flow(clock_cluster_size) 24
+set flow(clock_cluster_diameter) 25
+set flow(clock_trunk_rule) {-spacing *2}
+set flow(macro_clock_pins) {clk wclk rclk}
+set flow(clock_delay_buffer) BUFx4f_ASAP7_75t_SL
+set flow(clock_delay_step) 15
+set flow(clock_delay_stages) 12
+
+# repair after the tree
+set flow(hold_margin) 5
+set flow(setup_margin) 10
+set flow(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set flow(hold_buffer_percent) 30
+
+# global and detailed routing
+set flow(route_adjustment) {M2-M4 0.25 M5 0.10 M6 0.0 M7 0.10}
+set flow(route_threads) 8
+set flow(route_seed) 0
+
+# fill
+set flow(fill_cells) {}
+foreach vt {L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend flow(fill_cells) ${size}_ASAP7_75t_$vt
+    }
+}
+
+# eco
+set flow(eco_setup_margin) 5
+set flow(eco_hold_margin) 3

@@ -46,7 +46,33 @@ if {[info exists ::env(FLOW_INPUT)] && [file extension $::env(FLOW_INPUT)] eq ".
 # cells kept out
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* ICG* DHL* DFFHQx4_* DFFLQx4_* DFFASRHQN*}
 
-if {[info exists ::env(FLOW_SDC)]} {
+# constraints
+# once the tree stands, a stage sets clock_tree_built before this file and
+# every mode is read with propagated clocks, each after the first with a
+# scene at each corner; the port budgets then count from the mean arrival
+proc read_modes {} {
+    global libraries
+    set modes {}
+    foreach {mode sdc} $::env(FLOW_MODES) {
+        read_sdc -mode $mode $sdc
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+        if {[llength $modes] && ![info exists ::scenes($mode)]} {
+            foreach corner {ss ff} {
+                define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner)
+            }
+            set ::scenes($mode) [list ${mode}_ss ${mode}_ff]
+        }
+        lappend modes $mode
+    }
+    set_mode [lindex $modes 0]
+}
+
+if {[info exists clock_tree_built] && $clock_tree_built} {
+    read_modes
+} elseif {[info exists ::env(FLOW_SDC)]} {
     read_sdc $::env(FLOW_SDC)
 }
 

@@ -46,6 +46,7 @@ step model make model-test
 step function function_checks
 step flow make ci-flow
 step equivalence make equivalence
+step equivalence-case make equivalence-case
 step early early_checks
 
 echo

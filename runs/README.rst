@@ -1,0 +1,90 @@
+Runs
+====
+
+Each run that decided something about the implementation has a record here,
+named by the stage it reached and a number. The records give the commit of the
+files used, with "uncommitted flow edits" where the flow scripts had changed
+since it. Setup figures are at SS and hold figures at FF, over modes ``func``
+and ``shift``. Before routing they rest on estimated wires, from the detailed
+route on on extracted ones, and the sign-off runs give signoff's own figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow (gcell edges)
+     - router DRC
+     - utilization
+   * - ``synth-01``
+     - fda4056
+     - synthesis
+     - -108 ps (estimate)
+     -
+     -
+     -
+     -
+     -
+   * - ``place-01``
+     - 2660cf9
+     - detailed placement, ideal clocks
+     - +50.8 ps
+     - 0
+     -
+     -
+     -
+     - 57.0%
+   * - ``cts-01``
+     - 2660cf9, uncommitted flow edits
+     - clock tree and repair
+     - +17.5 ps
+     - 0
+     - +5.1 ps (-124.3 ps before the fix)
+     -
+     -
+     - 61.4%
+   * - ``route-01``
+     - 2660cf9, uncommitted flow edits
+     - detailed route
+     - +26.3 ps
+     - 0
+     - +7.0 ps
+     - 0 (35 before the fix)
+     - 0
+     - 61.8%
+   * - ``signoff-01``
+     - fd72646, uncommitted flow edits
+     - whole sign-off, fill and ECO
+     - +37.6 ps
+     - 0
+     - +4.0 ps
+     - 1
+     - 0 (97 M7.W.2 markers in the deck)
+     - 61.8%
+   * - ``power-01``
+     - fd72646 and a7d4127, uncommitted flow edits
+     - supply grid and bumps
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+   * - ``signoff-02``
+     - a7d4127, uncommitted flow edits
+     - whole sign-off, fill and ECO
+     - +36.1 ps
+     - 0
+     - +4.9 ps
+     - 0
+     - 0
+     - 59.9%
+
+The flow's own figures for each stage are printed by ``flow/reports.tcl``
+into the stage logs under ``build/flow/`` (lines that begin with the stage's
+name). ``runs/signoff.csv`` holds the figures of the last recorded sign-off
+run, against which signoff's ``record`` check holds later runs.
