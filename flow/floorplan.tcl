@@ -55,6 +55,13 @@ set die_height [expr {$core_height + 2.0 * $margin}]
 set die_width [expr {round($flow(die_aspect) * $die_height * $dbu) / double($dbu)}]
 set core_sites [expr {int(($die_width - 2.0 * $margin) / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
+
+# the outline is fixed at RTL freeze, and what the netlist would need is
+# only reported beside it
+if {[info exists flow(frozen_outline)]} {
+    puts [format "floorplan: the netlist alone would give die %.3f x %.3f um" $die_width $die_height]
+    lassign $flow(frozen_outline) die_width die_height core_width core_height
+}
 set core_left [expr {round(($die_width - $core_width) / 2.0 / $site_width) * $site_width}]
 set core_bottom $margin
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
@@ -231,6 +238,11 @@ foreach entry $placed {
     set box [$inst getBBox]
     set center [expr {([$box xMin] + [$box xMax]) / 2.0}]
     set side [expr {$count && $sum / $count < $center ? "west" : "east"}]
+    # a delay line's logic lies on both sides of it, so the trial is close to a
+    # tie; its pins face west, toward the write side and its pointers, in every lane
+    if {[string match delay* $role]} {
+        set side west
+    }
     place_memory $inst $row $x $side
     dict set sides $role $side
 }

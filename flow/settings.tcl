@@ -2,6 +2,11 @@
 set flow(utilization) 0.56
 set flow(die_aspect) 1.5
 set flow(core_margin) 1.08
+
+# die and core fixed at RTL freeze (commit a7d4127): 56% utilization of that
+# scan-inserted netlist, width and height in um
+set flow(frozen_outline) {173.745 115.830 171.558 113.670}
+
 set flow(site) asap7sc7p5t
 set flow(lanes) 4
 
