@@ -149,15 +149,15 @@ doc/layout.png: $(call stamp,$(FLOW_DIR)/6_final.def flow/image.tcl flow/palette
 
 # sign-off
 # the whole run takes about 25 minutes and up to 36 GB, so nothing else
-# heavy should run beside it; the project's own checks follow if the
-# Makefile has them, and SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# heavy should run beside it; the project's own checks follow, and
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff: final image
-	signoff run signoff/txpm.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	@$(MAKE) -q own-checks > /dev/null 2>&1; if [ $$? -ne 2 ]; then $(MAKE) own-checks; fi
+	signoff run signoff/txpm.toml -D flow_dir=$(FLOW_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks FLOW_DIR=$(FLOW_DIR)
 
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 

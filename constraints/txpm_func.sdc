@@ -64,7 +64,9 @@ if {[llength $scan_inputs]} {
     # with scan_en low no flop captures SI, but the library times SI hold
     # without a condition; the check is dropped between apb flops so that
     # their chain links get no hold buffers for the apb clock's 150 ps, and
-    # shift mode keeps the real check
+    # shift mode keeps the real check. Proof: make equivalence proves the
+    # stitched netlist equal to the RTL with scan_en held at 0 and scan_in
+    # left free, so no register's next state depends on its SI pin here.
     set_false_path -hold -from [all_registers -clock pclk] -to $scan_inputs
 }
 

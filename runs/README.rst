@@ -19,7 +19,7 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - hold WNS
      - overflow (gcell edges)
      - router DRC
-     - utilization
+     - utilization (cell area)
    * - ``synth-01``
      - fda4056
      - synthesis
@@ -82,7 +82,16 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - +4.9 ps
      - 0
      - 0
-     - 59.9%
+     - 59.9% (8,804 um2)
+   * - ``signoff-03``
+     - ac703b5
+     - whole sign-off, fill and ECO, frozen outline
+     - +29.9 ps
+     - 0
+     - +5.4 ps
+     - 0
+     - 0
+     - 60.2% (8,859 um2)
 
 The flow's own figures for each stage are printed by ``flow/reports.tcl``
 into the stage logs under ``build/flow/`` (lines that begin with the stage's

@@ -51,8 +51,9 @@ within about 1 ps. The ECO stage found nothing to repair.
 What was not checked
 --------------------
 
-The DRC deck ran on 44 of the die's 216 windows, a draw that ``--seed``
-changes; the other windows were not checked in this run. The memories have no
+The DRC deck runs on 44 of the die's 216 windows, a draw that ``--seed``
+changes. Two more draws (``--only drc --seed 2`` and ``--seed 3``) passed as
+well, so some windows have still not been checked. The memories have no
 layout and only typical timing views, so paths through them, their power and
 the drop at their pins are estimates. The hold margin at FF is 4.9 ps, which
 the flow's target of 5 ps set; a later change that adds skew should keep that
