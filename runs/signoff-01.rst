@@ -1,5 +1,5 @@
 signoff-01: first whole sign-off of the routed layout
-====================================================
+=====================================================
 
 The first layout through the ECO stage and the GDS (commit fd72646 with
 uncommitted flow edits) was run through every check. Timing, clocks, routing,
