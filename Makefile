@@ -142,9 +142,11 @@ $(FLOW_DIR)/6_final.gds: $(call stamp,$(FLOW_DIR)/6_final.def flow/gds.py)
 	  -rd allow_empty="fake.*" > $(FLOW_DIR)/6_final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final_gds.log; exit 1; }
 	@grep '^gds:' $(FLOW_DIR)/6_final_gds.log
 
-doc/layout.png: $(call stamp,$(FLOW_DIR)/6_final.def flow/image.tcl flow/palette.py)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_WIDTH=800 IMAGE_FILE=$(FLOW_DIR)/layout.png \
+doc/layout.png: $(call stamp,$(FLOW_DIR)/6_final.def flow/image.tcl flow/image_draw.py flow/palette.py)
+	IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_FLOORPLAN=$(FLOW_DIR)/layout.tsv \
 	  $(OPENROAD) -exit flow/image.tcl > $(FLOW_DIR)/layout.log 2>&1 || { tail -20 $(FLOW_DIR)/layout.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen IMAGE_FLOORPLAN=$(FLOW_DIR)/layout.tsv IMAGE_WIDTH=800 IMAGE_FILE=$(FLOW_DIR)/layout.png \
+	  $(KLAYOUT) -z -nc -rx -r flow/image_draw.py >> $(FLOW_DIR)/layout.log 2>&1 || { tail -20 $(FLOW_DIR)/layout.log; exit 1; }
 	$(KLAYOUT) -zz -r flow/palette.py -rd source=$(FLOW_DIR)/layout.png -rd target=$@
 
 # sign-off
