@@ -213,3 +213,18 @@ equivalence: $(FLOW_DIR)/3_2_scan_stitch.odb
 	@$(call equivalence_run,$<,$(EQUIVALENCE_DIR),)
 
 include scripts/own_checks.mk
+
+# pin table of the integration notes
+doc/integration_pins.rst: $(call stamp,$(FLOW_DIR)/6_final.def scripts/pin_table.py)
+	python3 scripts/pin_table.py $(FLOW_DIR)/6_final.def $@
+
+# windows that a sign-off run's DRC deck judged
+DRC_RUNS ?= $(SIGNOFF_OUT)
+.PHONY: drc-windows
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS)
+
+# hand-off views, closure and power reports
+-include scripts/views.mk
+-include scripts/closure.mk
+-include scripts/power.mk

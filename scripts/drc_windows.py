@@ -1,0 +1,92 @@
+"""List the die windows that one sign-off run's DRC deck judged.
+
+The sign-off command cuts the die into an even grid of windows (216 on this
+die: 18 columns by 12 rows) and runs its deck on a sample of them, each from
+a GDS of its own in the run's drc/ folder.  This script reads every such
+window GDS and names its window by the middle of the cell-level shapes it
+holds: the cut keeps every shape that comes within 0.6 um of its window
+whole, and the nearest tap cell, so the window is the one whose grown
+outline touches (nearly) every shape.  It fails when a window GDS can't be read or holds no such
+shape, or when the count differs from the run's note.
+
+Run with the klayout module's Python:
+    $PYTHON_EXE scripts/drc_windows.py RUN_OUT_FOLDER [RUN_OUT_FOLDER ...]
+It prints one line a run: its folder, the count, and the windows as
+column.row (0.0 at the die's lower left corner), then the union.
+"""
+import glob
+import json
+import os
+import re
+import sys
+
+import klayout.db as db
+import numpy as np
+
+COLUMNS, ROWS = 18, 12
+BOUNDARY_LAYER = (235, 0)
+MARGIN_UM = 0.6   # the cut keeps every shape within this distance of the window
+
+
+def windows(folder):
+    files = glob.glob(os.path.join(folder, "drc", "window*.gds"))
+    if not files:
+        raise SystemExit(f"drc_windows: no window GDS in {folder}/drc")
+    report = json.load(open(os.path.join(folder, "report.json")))
+    notes = " ".join(report["checks"]["drc"].get("notes", []))
+    match = re.search(r"ran on (\d+) of the die's (\d+) windows", notes)
+    if not match:
+        raise SystemExit(f"drc_windows: no window count in the drc notes of {folder}")
+    if int(match.group(2)) != COLUMNS * ROWS:
+        raise SystemExit(f"drc_windows: {folder} has {match.group(2)} windows, not {COLUMNS * ROWS}")
+    found = set()
+    for name in files:
+        layout = db.Layout()
+        layout.read(name)
+        top = layout.top_cell()
+        die = top.dbbox()
+        width, height = die.width() / COLUMNS, die.height() / ROWS
+        boxes = []
+        for index in layout.layer_indexes():
+            if (layout.get_info(index).layer, layout.get_info(index).datatype) == BOUNDARY_LAYER:
+                continue
+            for shape in top.begin_shapes_rec(index).each():
+                box = shape.shape().dbbox().transformed(shape.dtrans())
+                boxes.append((box.left, box.bottom, box.right, box.top))
+        if not boxes:
+            raise SystemExit(f"drc_windows: {name} holds no shape")
+        boxes = np.array(boxes)
+        # the window whose zone (the window grown by the cut's margin) touches
+        # the most shapes; only the nearest tap cell may lie outside it
+        best, best_count = None, -1
+        for column in range(COLUMNS):
+            for row in range(ROWS):
+                left, bottom = die.left + column * width - MARGIN_UM, die.bottom + row * height - MARGIN_UM
+                right, top_edge = left + width + 2 * MARGIN_UM, bottom + height + 2 * MARGIN_UM
+                count = int(np.sum((boxes[:, 2] >= left) & (boxes[:, 0] <= right)
+                                   & (boxes[:, 3] >= bottom) & (boxes[:, 1] <= top_edge)))
+                if count > best_count:
+                    best, best_count = (column, row), count
+        if best_count < 0.95 * len(boxes):
+            raise SystemExit(f"drc_windows: {name}: the best window {best} touches only {best_count} of {len(boxes)} shapes")
+        found.add(best)
+    if len(found) != int(match.group(1)) or len(files) != int(match.group(1)):
+        raise SystemExit(f"drc_windows: {folder}: {len(files)} files name {len(found)} windows, the note says {match.group(1)}")
+    return found
+
+
+def main(folders):
+    union = set()
+    for folder in folders:
+        found = windows(folder)
+        union |= found
+        names = " ".join(f"{c}.{r}" for c, r in sorted(found))
+        print(f"{folder}: {len(found)} windows: {names}")
+    never = sorted({(c, r) for c in range(COLUMNS) for r in range(ROWS)} - union)
+    print(f"union: {len(union)} of {COLUMNS * ROWS} windows judged; never judged: {len(never)}")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) < 2:
+        raise SystemExit(__doc__)
+    main(sys.argv[1:])
