@@ -158,6 +158,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 signoff: final image
+	$(MAKE) views FLOW_DIR=$(FLOW_DIR)
 	signoff run signoff/txpm.toml -D flow_dir=$(FLOW_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks FLOW_DIR=$(FLOW_DIR)
 

@@ -7,8 +7,9 @@ OWN_CHAINS ?= $(FLOW_DIR)/3_2_scan_stitch.chains
 OWN_SYNTH ?= $(FLOW_DIR)/1_synth.v
 OWN_TIMEOUT ?= 900
 
-OWN_CHECKS := scan-shift reset-x reset-x-netlist slvt-share sidechain-depth clock-tree smoother-slack
-OWN_CASES := scan-shift-case reset-x-case slvt-share-case sidechain-depth-case clock-tree-case smoother-slack-case
+OWN_CHECKS := scan-shift reset-x reset-x-netlist slvt-share sidechain-depth clock-tree smoother-slack check-views
+OWN_CASES := scan-shift-case reset-x-case slvt-share-case sidechain-depth-case clock-tree-case smoother-slack-case \
+  check-views-case
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_CASES)
 

@@ -101,3 +101,16 @@ reason = "request and acknowledge of the report unit's two handshakes, each into
 scheme = "qualified"
 from = ["u_report.u_apb.enable_q", "u_report.u_apb.limit_q", "u_report.u_apb.scale_q", "u_report.u_apb.attack_q", "u_report.u_apb.release_q", "u_report.u_apb.lookahead_q", "u_report.u_apb.op_thresh_q", "u_report.u_apb.gain_thresh_q", "u_report.u_apb.op_hold_q", "u_report.u_apb.gain_hold_q", "u_report.u_apb.win_len_q", "u_report.u_apb.access_address_q", "u_report.u_apb.access_write_q", "u_report.u_apb.access_write_data_q", "u_report.u_core.result_q", "u_report.u_core.error_q"]
 reason = "held stable by the sending side from the request until the synchronized acknowledge returns"
+
+# hand-off views, rebuilt by make views from the final layout
+[[rebuilt]]
+committed = "views/txpm.lef"
+built = "build/views/txpm.lef"
+
+[[rebuilt]]
+committed = "views/txpm_*.lib"
+built = "build/views/txpm_*.lib"
+
+[[rebuilt]]
+committed = "views/txpm_*.sdc"
+built = "build/views/txpm_*.sdc"
