@@ -141,7 +141,20 @@ source $platform/setRC.tcl
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    row parasitics extracted
+
+    # the timer sees extracted wires only once they are read back as SPEF
+    set spef [file rootname [file rootname $::env(OWN_REPORT)]].spef
+    write_spef $spef
+    read_spef $spef
+    with_output_to_variable annotation {report_parasitic_annotation}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+        error "clock_tree: no parasitic annotation report"
+    }
+    set drivers [llength [get_nets -hierarchical *]]
+    if {$unannotated > 0.01 * $drivers} {
+        error "clock_tree: $unannotated of $drivers nets have no parasitics"
+    }
+    row parasitics extracted $unannotated
 } else {
     estimate_parasitics -placement
     row parasitics estimated
