@@ -101,6 +101,15 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - 0
      - 0
      - 60.2% (8,859 um2)
+   * - ``closure-04``
+     - 83ef4d9
+     - timing by path class on the signoff-04 layout
+     - +29.9 ps
+     - 0
+     - +5.4 ps
+     -
+     -
+     -
 
 The flow's own figures for each stage are printed by ``flow/reports.tcl``
 into the stage logs under ``build/flow/`` (lines that begin with the stage's
