@@ -110,6 +110,15 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      -
      -
      -
+   * - ``drc-01``
+     - 83ef4d9
+     - DRC check alone, eleven further draws of windows
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 The flow's own figures for each stage are printed by ``flow/reports.tcl``
 into the stage logs under ``build/flow/`` (lines that begin with the stage's

@@ -84,6 +84,8 @@ def main(folders):
         print(f"{folder}: {len(found)} windows: {names}")
     never = sorted({(c, r) for c in range(COLUMNS) for r in range(ROWS)} - union)
     print(f"union: {len(union)} of {COLUMNS * ROWS} windows judged; never judged: {len(never)}")
+    if never:
+        print("never judged: " + " ".join(f"{c}.{r}" for c, r in never))
 
 
 if __name__ == "__main__":
