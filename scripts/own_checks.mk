@@ -8,7 +8,7 @@ OWN_SYNTH ?= $(FLOW_DIR)/1_synth.v
 OWN_TIMEOUT ?= 900
 
 OWN_CHECKS := scan-shift reset-x reset-x-netlist slvt-share sidechain-depth clock-tree smoother-slack check-views
-OWN_CASES := scan-shift-case reset-x-case slvt-share-case sidechain-depth-case clock-tree-case smoother-slack-case \
+OWN_CASES := scan-shift-case reset-x-case macro-enable-case slvt-share-case sidechain-depth-case clock-tree-case smoother-slack-case \
   check-views-case
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_CASES)
@@ -58,6 +58,12 @@ reset-x-netlist:
 reset-x-case:
 	@$(call expect_failure,$(reset_bench) --name reset-x --simulator "$(OWN_SIM)" --work $(OWN_DIR)/$@ \
 	  --patch tests/cases/reset_alarm_unreset.patch --run=R1=+case=R1 $(reset_starts),$(OWN_DIR)/$@.log,'alarm_overpower [01]*1')
+
+# the same bench holds every memory enable low in a core reset; the case
+# leaves the delay line's read enable on
+macro-enable-case:
+	@$(call expect_failure,$(reset_bench) --name reset-x --simulator "$(OWN_SIM)" --work $(OWN_DIR)/$@ \
+	  --patch tests/cases/delay_read_in_reset.patch --run=R1=+case=R1,$(OWN_DIR)/$@.log,'memory enables high in a core reset')
 
 # threshold voltage mix
 slvt-share:

@@ -1,5 +1,20 @@
 `timescale 1ns/1ps
 
+// shared between the bench and the checks bound to the memory models
+package txpm_reset_watch_pkg;
+
+  // rising edges of clk with rst_n low, counted since it fell
+  int unsigned core_reset_edges = 0;
+
+  // edges with rst_n low after which the memory enables must be low: two
+  // synchronizer flops, two register stages, and one more for a fall that
+  // lands on an edge
+  localparam int unsigned CORE_RESET_EDGES = 5;
+
+  int unsigned enable_faults = 0;
+
+endpackage
+
 module txpm_reset_tb;
 
   localparam int RST_CLK_EDGES = 8;
@@ -114,6 +129,12 @@ module txpm_reset_tb;
   endtask
 
   always @(posedge clk) if (core_watched) check_core(quiet);
+
+  // length of the core reset so far, for the memory enable checks
+  // The count is written after the edge, so a check on the same edge reads it
+  // as the memory reads its enables.
+  always @(posedge clk)
+    txpm_reset_watch_pkg::core_reset_edges <= rst_n === 1'b0 ? txpm_reset_watch_pkg::core_reset_edges + 1 : 0;
   always @(posedge pclk) begin
     apb_edges = presetn ? apb_edges + 1 : 0;
     if (apb_watched) check_apb(quiet);
@@ -218,12 +239,14 @@ module txpm_reset_tb;
       end
     endcase
     repeat (WATCH_CLK_CYCLES) @(posedge clk);
-    if (faults != 0)
+    if (txpm_reset_watch_pkg::enable_faults != 0)
+      $display("RESULT FAIL %0d memory enables high in a core reset", txpm_reset_watch_pkg::enable_faults);
+    else if (faults != 0)
       $display("RESULT FAIL %0d faulty samples", faults);
     else if (quiet)
-      $display("RESULT PASS control outputs known and at their reset values from each release on");
+      $display("RESULT PASS control outputs known and at their reset values from each release on, memories idle in reset");
     else
-      $display("RESULT PASS control outputs known from each release on");
+      $display("RESULT PASS control outputs known from each release on, memories idle in reset");
     $finish;
   end
 
@@ -234,3 +257,28 @@ module txpm_reset_tb;
   end
 
 endmodule
+
+// memory enables in a core reset
+// The check is bound to the memory models by module name, because the RTL and
+// the flattened netlist both instantiate them with the same pins.
+module txpm_macro_enable_check (
+  input logic clock,
+  input logic enable
+);
+
+  always @(posedge clock)
+    if (txpm_reset_watch_pkg::core_reset_edges >= txpm_reset_watch_pkg::CORE_RESET_EDGES && enable !== 1'b0) begin
+      txpm_reset_watch_pkg::enable_faults++;
+      if (txpm_reset_watch_pkg::enable_faults <= 2)
+        $display("RESULT FAIL %m: enable %b at clock edge %0d of a core reset", enable,
+                 txpm_reset_watch_pkg::core_reset_edges + 1);
+    end
+
+endmodule
+
+bind fakeregfile_64x64 txpm_macro_enable_check u_read_check (.clock(rclk), .enable(ren_in));
+bind fakeregfile_64x64 txpm_macro_enable_check u_write_check (.clock(wclk), .enable(wen_in));
+bind fakeregfile_128x64 txpm_macro_enable_check u_read_check (.clock(rclk), .enable(ren_in));
+bind fakeregfile_128x64 txpm_macro_enable_check u_write_check (.clock(wclk), .enable(wen_in));
+bind fakeram_256x64 txpm_macro_enable_check u_access_check (.clock(clk), .enable(ce_in));
+bind fakeram_256x64 txpm_macro_enable_check u_write_check (.clock(clk), .enable(we_in));
