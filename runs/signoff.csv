@@ -10,7 +10,7 @@ txpm,exceptions,13
 txpm,hold_slack_ns,0.005444
 txpm,max_delays_ns,15.889
 txpm,period_ns,0.889
-txpm,power_mw,78.1955
+txpm,power_mw,107.806
 txpm,setup_slack_ns,0.02985
 txpm,synth_cells,51187
 txpm,timed_endpoints,43944

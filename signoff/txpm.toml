@@ -10,12 +10,17 @@ synth = "$flow_dir/1_synth.v"
 def = "$flow_dir/6_final.def"
 gds = "$flow_dir/6_final.gds"
 
+[power]
+# power is counted over the sustained stream, from the first beat of the
+# workload to its end, and not over the configuration and reads around it
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # supply bumps
 # the chip's bumps stand on a 21.6 um grid, every other place filled, one rail
 # to a row: 43.2 um between the bumps of a rail both ways, 30.5 um to the
 # nearest bump of the other rail; each 24 um pad feeds the M9 straps of its net
 # beneath it every 6 um (python3 flow/bumps.py build/flow/6_final.def)
-[power]
 sources.VDD = [
     ["M9", 11.88, 16.52], ["M9", 11.88, 22.52], ["M9", 11.88, 28.52], ["M9", 11.88, 34.52], ["M9", 17.28, 16.52], ["M9", 17.28, 22.52], ["M9", 17.28, 28.52], ["M9", 17.28, 34.52], ["M9", 22.68, 16.52], ["M9", 22.68, 22.52], ["M9", 22.68, 28.52], ["M9", 22.68, 34.52], ["M9", 28.08, 16.52], ["M9", 28.08, 22.52], ["M9", 28.08, 28.52], ["M9", 28.08, 34.52], ["M9", 33.48, 16.52], ["M9", 33.48, 22.52], ["M9", 33.48, 28.52], ["M9", 33.48, 34.52],
     ["M9", 55.08, 16.52], ["M9", 55.08, 22.52], ["M9", 55.08, 28.52], ["M9", 55.08, 34.52], ["M9", 60.48, 16.52], ["M9", 60.48, 22.52], ["M9", 60.48, 28.52], ["M9", 60.48, 34.52], ["M9", 65.88, 16.52], ["M9", 65.88, 22.52], ["M9", 65.88, 28.52], ["M9", 65.88, 34.52], ["M9", 71.28, 16.52], ["M9", 71.28, 22.52], ["M9", 71.28, 28.52], ["M9", 71.28, 34.52], ["M9", 76.68, 16.52], ["M9", 76.68, 22.52], ["M9", 76.68, 28.52], ["M9", 76.68, 34.52],
