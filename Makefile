@@ -150,9 +150,10 @@ doc/layout.png: $(call stamp,$(FLOW_DIR)/6_final.def flow/image.tcl flow/image_d
 	$(KLAYOUT) -zz -r flow/palette.py -rd source=$(FLOW_DIR)/layout.png -rd target=$@
 
 # sign-off
-# the whole run takes about 25 minutes and up to 36 GB, so nothing else
-# heavy should run beside it; the project's own checks follow, and
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# the hand-off views come first, since the sign-off compares them with the
+# committed ones; the whole run takes about 25 minutes and up to 36 GB, so
+# nothing else heavy should run beside it; the project's own checks and the
+# power tables follow, and SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -161,6 +162,7 @@ signoff: final image
 	$(MAKE) views FLOW_DIR=$(FLOW_DIR)
 	signoff run signoff/txpm.toml -D flow_dir=$(FLOW_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks FLOW_DIR=$(FLOW_DIR)
+	$(MAKE) power-report FLOW_DIR=$(FLOW_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT)
 
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 
