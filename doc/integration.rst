@@ -98,7 +98,7 @@ The die is 173.745 um by 115.830 um (20,124.9 um2), with its long edges north
 and south. The core stands 1.08 um inside the die on every side. The block
 abuts the crest-factor reduction block on the west and the DAC interface on
 the east. Signal pins are on M4 on the west and east edges and on M5 on the
-north and south edges, at the kit's track pitch.
+north and south edges.
 
 .. include:: integration_pins.rst
 
@@ -120,8 +120,8 @@ place filled, each row carrying one rail, starting with VSS at the south.
 Bumps of one rail are then 43.2 um apart in both directions, and 30.5 um from
 the nearest bump of the other rail. Each 24 um pad lands on the M9 straps of
 its net beneath it, so 12 VDD and 15 VSS bumps fall on the die. With those
-bumps as sources, the static drop on the sustained workload was 0.69% on VDD and 0.75% on VSS in run release-1.0, against
-2% for each rail. A chip whose
+bumps as sources, the static drop on the sustained workload was 0.69% on VDD
+and 0.75% on VSS in run release-1.0, against 2% for each rail. A chip whose
 bumps stand elsewhere must repeat the analysis, and the block's drop adds to
 the chip's own.
 
@@ -272,16 +272,15 @@ length: chains 2, 5 and 7 pass it true, the others inverted
 (``make scan-shift``, run signoff-04).
 
 A chain that passes from the ``clk`` tree to the ``pclk`` tree or back has a
-lockup latch (``scan_lockup_*``) there, so chains 3 to 6 hold two each. ``scan_en`` has its own buffer tree, and mode ``func`` needs it held at 0.
+lockup latch (``scan_lockup_*``) there, so chains 3 to 6 hold two each.
+``scan_en`` has its own buffer tree, and mode ``func`` needs it held at 0.
 
 Routing and keep-outs
 ---------------------
 
-Signals route on M1 to M7, the block's supply grid uses M8 and M9, and the
-LEF obstructs every layer from M1 to M9 over the whole die except its pins.
-The chip can therefore route over the block on no layer below M9, and on M9
-only between the block's supply straps if its own rules allow it, which the
-block's analysis does not assume. Pins are at the die's edge, so the
+Signals route on M1 to M7, and the block's supply grid uses M8 and M9. The
+LEF obstructs M1 to M9 over the whole die, so the chip routes no wire over
+the block. Pins are at the die's edge, so the
 neighbours' wires meet them from outside the outline. No halo is needed for
 the block's own rules, since the core stands 1.08 um inside the die and no
 cell or macro lies in that margin.
