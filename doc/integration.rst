@@ -89,7 +89,7 @@ moves a 226 ps clock-to-output arc by 11 ps, and the other corner's model is
 off by more than 100 ps. The tolerance of 4 ps lies above the boundary error
 and below half the smallest fault. On the final layout the worst differences
 were 1.9 ps (setup) and 1.4 ps (hold) at SS, and 2.3 ps and 1.9 ps at FF
-(``make check-views`` after run signoff-04).
+(``make check-views`` in run release-1.0).
 
 Outline and pins
 ----------------
@@ -146,7 +146,7 @@ Clocks
 
 The insertion delays are the mean arrivals at the registers' clock pins, with
 the final parasitics and a BUFx4 cell driving the clock port, from
-``make clock-tree`` after run signoff-04. The Liberty models carry the same
+``make clock-tree`` in run release-1.0. The Liberty models carry the same
 clock paths inside their arcs, from an ideal edge at the block's pin, so the
 chip's own driver adds its delay on top. The sign-off command's own extraction and delay calculation give ``clk``
 196 ps at SS, 146 ps at TT and 120 ps at FF. The chip should balance its tree
@@ -269,7 +269,7 @@ from ``scan_in[n]`` to ``scan_out[n]`` on the south edge and shifts with
 The chains hold 10,555 flops in all. The scan flops of the kit have only an
 inverted output, so a chain passes a bit inverted or true depending on its
 length: chains 2, 5 and 7 pass it true, the others inverted
-(``make scan-shift``, run signoff-04).
+(``make scan-shift``, run release-1.0).
 
 A chain that passes from the ``clk`` tree to the ``pclk`` tree or back has a
 lockup latch (``scan_lockup_*``) there, so chains 3 to 6 hold two each.

@@ -119,6 +119,15 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      -
      - 0
      -
+   * - ``release-1.0``
+     - daf625b
+     - release sign-off from a fresh clone, views and power tables
+     - +29.9 ps
+     - 0
+     - +5.4 ps
+     - 0
+     - 0
+     - 60.2% (8,859 um2)
 
 The flow's own figures for each stage are printed by ``flow/reports.tcl``
 into the stage logs under ``build/flow/`` (lines that begin with the stage's
