@@ -328,9 +328,9 @@ target.
   layout, and their timing, power and pin drop must be confirmed with real
   views.
 - The DRC deck of the sign-off judges a sample of the die's 216 windows of
-  9.65 um in each run. Across the recorded runs and eleven further draws,
-  179 windows have been judged and passed (``runs/drc-01.rst``), and
-  37, 21 of them mostly over the memories, have never been judged.
+  9.65 um in each run. Across the recorded runs and fourteen further draws,
+  186 windows have been judged and passed (``runs/drc-01.rst``), and
+  30, 20 of them mostly over the memories, have never been judged.
 - The hold slack at FF is 5.4 ps (``s_axis_tdata`` into the lanes' input
   registers), and chip-level timing of a block has been seen to read hold a
   few picoseconds worse than the block alone. The chip should time the stream

@@ -112,7 +112,7 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      -
    * - ``drc-01``
      - 83ef4d9
-     - DRC check alone, eleven further draws of windows
+     - DRC check alone, fourteen further draws of windows
      -
      -
      -

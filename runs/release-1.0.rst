@@ -102,8 +102,8 @@ What was not judged
 -------------------
 
 The DRC deck judged the same 44 windows as in signoff-04. With the further
-draws of ``runs/drc-01.rst`` on the same layout, 179 of the 216 windows have
-been judged, and 37, 21 of them mostly over the memories, never have been.
+draws of ``runs/drc-01.rst`` on the same layout, 186 of the 216 windows have
+been judged, and 30, 20 of them mostly over the memories, never have been.
 The memories are abstract macros with typical-only views, so the paths into
 and out of them, 74.2 mW of the power and the drop at their pins are
 estimates, and the GDS holds them as empty cells. ``scan_en`` is a constant
