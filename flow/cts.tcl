@@ -146,6 +146,26 @@ foreach port {clk pclk} {
 }
 puts "cts: $trunks trunk nets on clock_trunk"
 
+# scan enable tree held
+# scan_en is constant in both modes, so timing repair sees no path on its
+# tree and strips it down to a chain of leaf buffers; its nets and buffers
+# stay as the scan stitch built them
+set held 0
+set todo [list [[$block findBTerm scan_en] getNet]]
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            lappend todo [[$inst findITerm Y] getNet]
+            incr held
+        }
+    }
+}
+puts "cts: scan_en tree of $held buffers held"
+
 # repair
 repair_design
 repair_timing -setup -setup_margin $flow(setup_margin)

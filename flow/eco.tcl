@@ -100,6 +100,40 @@ if {[failing]} {
     puts "eco: nothing to repair"
 }
 
+# budget reference pins
+# the hand-off constraints count every port budget from one clock pin of
+# each clock, and a name made up by the tree builder would move with every
+# run; the buffer whose output is nearest the registers' mean arrival at
+# both corners is given a fixed name instead
+foreach clock {clk pclk} {
+    set best {}
+    set todo [list [[$block findBTerm $clock] getNet]]
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend todo [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^BUF} $master]} {
+                lappend todo [[$inst findITerm Y] getNet]
+                set gap [arrival_gap [get_pins [$inst getName]/Y] $clock]
+                if {$gap ne "" && ($best eq "" || $gap < [lindex $best 0])} {
+                    set best [list $gap $inst [$inst getName]]
+                }
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no buffer on the $clock tree"
+    }
+    lassign $best gap inst name
+    $inst rename ${clock}_reference
+    puts [format "eco: %s budgets refer to %s_reference/Y, formerly %s, %.2f ps from the mean arrival" \
+        $clock $clock $name $gap]
+}
+
 write_db $output.odb
 write_def $output.def
 write_verilog $output.v

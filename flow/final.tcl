@@ -19,3 +19,7 @@ write_spef $output.spef
 read_spef $output.spef
 report_stage final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+foreach clock {clk pclk} {
+    puts [format "final: %s_reference/Y is %.2f ps from the mean arrival of %s" $clock \
+        [arrival_gap [get_pins ${clock}_reference/Y] $clock] $clock]
+}
