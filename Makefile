@@ -26,7 +26,7 @@ cts: $(FLOW_DIR)/4_1_cts.odb
 route: $(FLOW_DIR)/5_2_route.odb
 gds: $(FLOW_DIR)/6_final.gds
 final: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
-image: doc/layout.png
+image: $(FLOW_DIR)/layout_doc.png
 ci-flow: flow-check check-floorplan check-floorplan-case
 
 # content stamps
@@ -142,12 +142,20 @@ $(FLOW_DIR)/6_final.gds: $(call stamp,$(FLOW_DIR)/6_final.def flow/gds.py)
 	  -rd allow_empty="fake.*" > $(FLOW_DIR)/6_final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final_gds.log; exit 1; }
 	@grep '^gds:' $(FLOW_DIR)/6_final_gds.log
 
-doc/layout.png: $(call stamp,$(FLOW_DIR)/6_final.def flow/image.tcl flow/image_draw.py flow/palette.py)
+$(FLOW_DIR)/layout_doc.png: $(call stamp,$(FLOW_DIR)/6_final.def flow/image.tcl flow/image_draw.py flow/palette.py)
 	IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_FLOORPLAN=$(FLOW_DIR)/layout.tsv \
 	  $(OPENROAD) -exit flow/image.tcl > $(FLOW_DIR)/layout.log 2>&1 || { tail -20 $(FLOW_DIR)/layout.log; exit 1; }
 	QT_QPA_PLATFORM=offscreen IMAGE_FLOORPLAN=$(FLOW_DIR)/layout.tsv IMAGE_WIDTH=800 IMAGE_FILE=$(FLOW_DIR)/layout.png \
 	  $(KLAYOUT) -z -nc -rx -r flow/image_draw.py >> $(FLOW_DIR)/layout.log 2>&1 || { tail -20 $(FLOW_DIR)/layout.log; exit 1; }
 	$(KLAYOUT) -zz -r flow/palette.py -rd source=$(FLOW_DIR)/layout.png -rd target=$@
+
+# committed documents
+# every target above writes under build/ alone; this one renews the committed
+# picture and tables from the finished layout and sign-off run
+.PHONY: docs
+docs: image power-report doc/integration_pins.rst
+	cp $(FLOW_DIR)/layout_doc.png doc/layout.png
+	cp $(POWER_DIR)/tables.rst doc/power_tables.rst
 
 # sign-off
 # the hand-off views come first, since the sign-off compares them with the

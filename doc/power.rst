@@ -153,11 +153,13 @@ Regenerating the tables
 -----------------------
 
 The figures of this document and its tables are those of
-``doc/power_tables.rst``, which ``make power-report`` writes from the sign-off
-output in ``SIGNOFF_OUT`` and the layout in ``FLOW_DIR``, with ``POWER_RUN``
-naming the run (by default the name of the sign-off output folder). Its work
-stands under ``POWER_DIR`` (``build/power``), where ``summary.txt`` also gives
-the 983.04 Msps whole run. The target takes 10 to 15 minutes, nearly all of
+``doc/power_tables.rst``. ``make power-report`` writes the tables to
+``POWER_DIR`` (``build/power/tables.rst``) from the sign-off output in
+``SIGNOFF_OUT`` and the layout in ``FLOW_DIR``, with ``POWER_RUN`` naming the
+run (by default the name of the sign-off output folder), and ``summary.txt``
+there also gives the 983.04 Msps whole run. ``make signoff`` runs it but
+changes nothing outside ``build/``, and ``make docs`` copies the tables of a
+finished run into ``doc/power_tables.rst``, with the layout picture. The target takes 10 to 15 minutes, nearly all of
 it in the four simulations of the layout netlist. The simulations and the
 power sessions are kept while the layout, the bench and their scripts are
 unchanged, so a new sign-off output of the same layout takes under a minute.

@@ -25,12 +25,8 @@ $(POWER_DIR)/signoff.sha256: FORCE
 	@for file in $(POWER_SIGNOFF); do test -f $$file || { echo "power: FAIL no $$file"; exit 1; }; done
 	$(call hash,$(POWER_SIGNOFF))
 
-# the committed copy beside the document is rewritten as well, so that a run's
-# figures go into the document by a plain diff
-POWER_DOC_TABLES ?= doc/power_tables.rst
-
+# the tables stay under build/; make docs renews the committed copy
 power-report: $(POWER_DIR)/tables.rst
-	@cp $< $(POWER_DOC_TABLES)
 	@cat $(POWER_DIR)/summary.txt
 
 power-signoff: $(POWER_DIR)/signoff_units.tsv
