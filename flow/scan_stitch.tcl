@@ -191,8 +191,8 @@ puts "scan_stitch: $lockups lockup latches"
 
 # scan enable tree
 # the enables are cut across the longer side into as few groups as one
-# buffer each can drive, and the buffers are grouped the same way under the
-# port
+# buffer each can drive, and the buffers are grouped the same way, level by
+# level, until the root at the port drives a few trunks
 proc groups_of {points limit {count 0}} {
     if {$count == 0} {
         set count [expr {([llength $points] + $limit - 1) / $limit}]
@@ -211,8 +211,8 @@ proc groups_of {points limit {count 0}} {
                    [groups_of [lrange $sorted $cut end] $limit [expr {$count - $first}]]]
 }
 
-proc buffer_groups {points limit level} {
-    set buffer [$::db findMaster $::flow(scan_buffer)]
+proc buffer_groups {points limit level master} {
+    set buffer [$::db findMaster $master]
     set made {}
     set count 0
     foreach group [groups_of $points $limit] {
@@ -232,36 +232,70 @@ proc buffer_groups {points limit level} {
     return $made
 }
 
+# every scan enable pin, of the flops and of the clock gates; synthesis may
+# have buffered the gates' enables, and those buffers give way to the tree
+set port [$block findBTerm scan_en]
+set port_net [$port getNet]
 set enables {}
 foreach flop $flops {
     set inst [lindex $flop 0]
     lappend enables [list [lindex $flop 2] [lindex $flop 3] [$inst findITerm SE]]
 }
-set leaves [buffer_groups $enables $flow(scan_leaf_fanout) leaf]
-set branches [buffer_groups $leaves $flow(scan_branch_fanout) branch]
+set gates 0
+set removed 0
+set todo [list $port_net]
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            set below [[$inst findITerm Y] getNet]
+            lappend todo $below
+            $iterm disconnect
+            odb::dbInst_destroy $inst
+            incr removed
+            continue
+        }
+        if {[[$iterm getMTerm] getName] ne "SE"} {
+            error "scan_stitch: scan_en reaches [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lassign [center_of $inst] x y
+            lappend enables [list $x $y $iterm]
+            incr gates
+        }
+        $iterm disconnect
+    }
+    if {$net ne $port_net} {
+        odb::dbNet_destroy $net
+    }
+}
 
-# a root buffer at the port takes the branches and the clock gates' test
-# enables, so that the port itself drives one input
-set port [$block findBTerm scan_en]
-set port_net [$port getNet]
+set level leaf
+set nodes [buffer_groups $enables $flow(scan_leaf_fanout) leaf $flow(scan_buffer)]
+set counts [list [llength $nodes]]
+set depth 0
+while {[llength $nodes] > $flow(scan_branch_fanout)} {
+    incr depth
+    set nodes [buffer_groups $nodes $flow(scan_branch_fanout) branch$depth $flow(scan_trunk_buffer)]
+    lappend counts [llength $nodes]
+}
+
+# a root buffer at the port takes the top level, so that the port itself
+# drives one input
 set box [$port getBBox]
-set root [odb::dbInst_create $block [$db findMaster $flow(scan_buffer)] scan_en_root_buffer]
+set root [odb::dbInst_create $block [$db findMaster $flow(scan_trunk_buffer)] scan_en_root_buffer]
 $root setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMax] + [$block micronsToDbu 2.0]}]
 $root setPlacementStatus PLACED
 set root_net [odb::dbNet_create $block scan_en_root]
-set gates 0
-foreach iterm [$port_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    $iterm disconnect
-    $iterm connect $root_net
-    incr gates
-}
 [$root findITerm A] connect $port_net
 [$root findITerm Y] connect $root_net
-foreach branch $branches {
-    [lindex $branch 2] connect $root_net
+foreach node $nodes {
+    [lindex $node 2] connect $root_net
 }
-puts "scan_stitch: scan_en drives a root buffer, [llength $branches] branch and [llength $leaves] leaf buffers and $gates clock gates"
+puts "scan_stitch: scan_en reaches [llength $enables] enables ($gates clock gates) through a root buffer and\
+    [join [lreverse $counts] {, }] buffers from the top level to the leaves; $removed buffers of synthesis removed"
 
 global_connect
 

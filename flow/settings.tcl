@@ -51,6 +51,7 @@ set flow(scan_chains) 8
 set flow(scan_twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set flow(lockup_master) DLLx1_ASAP7_75t_L
 set flow(scan_buffer) BUFx4_ASAP7_75t_L
+set flow(scan_trunk_buffer) BUFx12f_ASAP7_75t_L
 set flow(scan_leaf_fanout) 32
 set flow(scan_branch_fanout) 8
 
