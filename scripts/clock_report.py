@@ -189,9 +189,71 @@ def smoother(scenes):
     return passed
 
 
+def scan_enable(scenes):
+    passed, figures = True, []
+    shift = [one for one in scenes if one.mode == "shift"]
+    for scene in shift:
+        if not scene.rows["scan_enable_pins"]:
+            print(f"  {scene.name}: FAIL scan_en was not released (no rows)")
+            passed = False
+            continue
+        flops, gates = map(int, scene.one("scan_enable_pins"))
+        faults = []
+        worst = {}
+        for check in ("setup", "hold"):
+            rows = scene.rows[f"scan_enable_{check}"]
+            if sorted(edge for edge, *_ in rows) != ["fall", "rise"]:
+                faults.append(f"{check} rows {rows}")
+                continue
+            for edge, slack, endpoint, arrival in rows:
+                if slack == "none":
+                    faults.append(f"no {check} path from a {edge} of scan_en")
+                    continue
+                if float(slack) < 0:
+                    faults.append(f"{check} {float(slack):+.1f} ps at {endpoint} ({edge})")
+                if check not in worst or float(slack) < worst[check][0]:
+                    worst[check] = (float(slack), endpoint, edge, float(arrival))
+        over, slew_worst = [], None
+        for name, master, pin, slew in scene.rows["scan_enable_slew"]:
+            limit = kit_limit(scene, master, pin)
+            if limit is None:
+                faults.append(f"no slew limit found for {master}/{pin}")
+                continue
+            slew = float(slew)
+            if slew_worst is None or slew - limit > slew_worst[0] - slew_worst[2]:
+                slew_worst = (slew, name.replace("\\", ""), limit)
+            if slew > limit:
+                over.append(name)
+        if over:
+            faults.append(f"{len(over)} pins of the tree over their slew limit, first {over[0]}")
+        violations = int(scene.one("scan_enable_violations")[0])
+        if violations:
+            faults.append(f"{violations} slew, load or fanout violations with scan_en released")
+        if flops == 0 or gates == 0:
+            faults.append(f"scan_en reaches {flops} scan flops and {gates} clock gates")
+        verdict = "FAIL" if faults or not scene.propagated else "PASS"
+        text = f"  {scene.name}: {verdict} {flops} scan flops and {gates} clock gates"
+        if "setup" in worst and "hold" in worst and slew_worst:
+            setup, hold = worst["setup"], worst["hold"]
+            text += (f", setup {setup[0]:+.1f} ps ({setup[2]}, at {setup[1]}, arriving {setup[3]:.1f} ps), "
+                     f"hold {hold[0]:+.1f} ps ({hold[2]}, at {hold[1]}), worst slew {slew_worst[0]:.1f} ps "
+                     f"against {slew_worst[2]:.0f} ps on {len(scene.rows['scan_enable_slew'])} tree pins "
+                     f"of {scene.one('scan_enable_nets')[0]} nets")
+            figures.append(f"{scene.corner.upper()} setup {setup[0]:+.1f} ps, hold {hold[0]:+.1f} ps")
+        print(text)
+        for fault in faults[:10]:
+            print(f"  {scene.name}: {fault}")
+        passed = passed and verdict == "PASS"
+    if not shift:
+        print("  FAIL no shift scene")
+        passed = False
+    print(f"scan-enable: {'PASS' if passed else 'FAIL'} {'; '.join(figures) or 'not measured'}")
+    return passed
+
+
 def main():
     parser = argparse.ArgumentParser(description="judges the rows of scripts/clock_tree.tcl")
-    parser.add_argument("check", choices=("clock-tree", "smoother-slack"))
+    parser.add_argument("check", choices=("clock-tree", "smoother-slack", "scan-enable"))
     parser.add_argument("rows", nargs="+", help="one file of rows for each mode and corner, named MODE_CORNER.tsv")
     parser.add_argument("--label", default="the layout")
     args = parser.parse_args()
@@ -203,6 +265,8 @@ def main():
             raise RuntimeError("no rows for " + " ".join(f"{mode}_{corner}" for mode, corner in sorted(missing)))
         if args.check == "smoother-slack":
             return 0 if smoother(scenes) else 1
+        if args.check == "scan-enable":
+            return 0 if scan_enable(scenes) else 1
         results = [utilization(scenes, args.label), port_skew(scenes), insertion(scenes), clock_slew(scenes)]
     except (RuntimeError, OSError, ValueError) as error:
         print(f"{args.check}: FAIL cannot run: {error}")

@@ -212,5 +212,64 @@ if {[llength $state]} {
     }
 }
 
+# scan enable
+# both modes hold scan_en constant, so its tree is timed here with the hold
+# released in shift: the change from shift to capture and back must reach
+# every scan flop and clock-gate test enable within the shift period, under
+# the port's outside budget, and the tree must keep the slew and load limits
+set scan_en [get_ports scan_en]
+if {[sta::pin_case_logic_value [sta::find_pin scan_en]] eq "1"} {
+    unset_case_analysis $scan_en
+    set flops 0
+    set gates 0
+    foreach pin [get_fanout -from $scan_en -flat -endpoints_only] {
+        if {[get_property $pin lib_pin_name] ne "SE"} continue
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            incr gates
+        } else {
+            incr flops
+        }
+    }
+    row scan_enable_pins $flops $gates
+    foreach {check side} {setup max hold min} {
+        foreach edge {rise fall} {
+            set worst {}
+            foreach path [find_timing_paths -${edge}_from $scan_en -path_delay $side] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < [lindex $worst 0]} {
+                    set worst [list $slack [get_full_name [get_property $path endpoint]] [get_property $path arrival]]
+                }
+            }
+            if {$worst eq ""} {
+                row scan_enable_$check $edge none none none
+                continue
+            }
+            lassign $worst slack endpoint arrival
+            row scan_enable_$check $edge [format %.2f $slack] $endpoint [format %.2f $arrival]
+        }
+    }
+    set todo [list [[$block findBTerm scan_en] getNet]]
+    set seen {}
+    while {[llength $todo]} {
+        set todo [lassign $todo net]
+        if {$net in $seen} continue
+        lappend seen $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set name [$inst getName]/[[$iterm getMTerm] getName]
+            set pin [get_pins -quiet [list $name]]
+            if {$pin eq ""} continue
+            row scan_enable_slew $name [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+                [format %.2f [get_property $pin slew_max]]
+            if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                lappend todo [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    row scan_enable_nets [llength $seen]
+    with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    row scan_enable_violations [regexp -all {VIOLATED} $limits]
+}
+
 row done
 close $report

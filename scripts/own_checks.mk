@@ -7,9 +7,10 @@ OWN_CHAINS ?= $(FLOW_DIR)/3_2_scan_stitch.chains
 OWN_SYNTH ?= $(FLOW_DIR)/1_synth.v
 OWN_TIMEOUT ?= 900
 
-OWN_CHECKS := scan-shift reset-x reset-x-netlist slvt-share sidechain-depth clock-tree smoother-slack check-views
+OWN_CHECKS := scan-shift reset-x reset-x-netlist slvt-share sidechain-depth clock-tree smoother-slack scan-enable \
+  check-views
 OWN_CASES := scan-shift-case reset-x-case macro-enable-case slvt-share-case sidechain-depth-case clock-tree-case smoother-slack-case \
-  check-views-case
+  scan-enable-case check-views-case
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_CASES)
 
@@ -106,10 +107,12 @@ $(OWN_DIR)/views/%_ff.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 ROWS := $(call rows_in,clock/$(layout_name))
 CLOCK_CASE_ROWS := $(call rows_in,clock-tree-case/$(layout_name))
 SMOOTHER_CASE_ROWS := $(call rows_in,smoother-slack-case/$(layout_name))
+SCAN_CASE_ROWS := $(call rows_in,scan-enable-case/$(layout_name))
 $(CLOCK_CASE_ROWS): OWN_EDIT = tests/cases/clock_port_register_late.tcl
 $(SMOOTHER_CASE_ROWS): OWN_EDIT = tests/cases/smoother_slow_loop.tcl
+$(SCAN_CASE_ROWS): OWN_EDIT = tests/cases/scan_enable_one_net.tcl
 
-$(ROWS) $(CLOCK_CASE_ROWS) $(SMOOTHER_CASE_ROWS): $(OWN_LAYOUT) scripts/clock_tree.tcl constraints/txpm_func.sdc \
+$(ROWS) $(CLOCK_CASE_ROWS) $(SMOOTHER_CASE_ROWS) $(SCAN_CASE_ROWS): $(OWN_LAYOUT) scripts/clock_tree.tcl constraints/txpm_func.sdc \
   constraints/txpm_shift.sdc constraints/txpm_common.sdc flow/settings.tcl $(OWN_VIEWS)
 	@test -n "$(OWN_LAYOUT)" || { echo "$(notdir $@): no layout database under $(FLOW_DIR)"; exit 1; }
 	@mkdir -p $(@D)
@@ -120,7 +123,7 @@ $(ROWS) $(CLOCK_CASE_ROWS) $(SMOOTHER_CASE_ROWS): $(OWN_LAYOUT) scripts/clock_tr
 	  || { tail -5 $(basename $@).log; echo "$$scene: the session ended early, see $(basename $@).log"; exit 1; }
 	@mv $@.part $@
 
-clock-tree smoother-slack:
+clock-tree smoother-slack scan-enable:
 	@$(MAKE) -s --no-print-directory $(ROWS) OWN_LAYOUT=$(OWN_LAYOUT) || { echo "$@: FAIL cannot run"; exit 1; }
 	@$(call clock_report,$@,clock/$(layout_name))
 
@@ -132,3 +135,9 @@ clock-tree-case:
 smoother-slack-case:
 	@$(MAKE) -s --no-print-directory $(SMOOTHER_CASE_ROWS) OWN_LAYOUT=$(OWN_LAYOUT) || { echo "$@: FAIL cannot run"; exit 1; }
 	@$(call expect_failure,$(call clock_report,smoother-slack,$@/$(layout_name)),$(OWN_DIR)/$@.log,'func ss: FAIL')
+
+# the case hangs every scan enable pin on the root buffer's net
+scan-enable-case:
+	@$(MAKE) -s --no-print-directory $(SCAN_CASE_ROWS) OWN_LAYOUT=$(OWN_LAYOUT) || { echo "$@: FAIL cannot run"; exit 1; }
+	@$(call expect_failure,$(call clock_report,scan-enable,$@/$(layout_name)),$(OWN_DIR)/$@.log,\
+	  'pins of the tree over their slew limit')
