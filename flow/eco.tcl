@@ -104,7 +104,9 @@ if {[failing]} {
 # the hand-off constraints count every port budget from one clock pin of
 # each clock, and a name made up by the tree builder would move with every
 # run; the buffer whose output is nearest the registers' mean arrival at
-# both corners is given a fixed name instead
+# both corners is given a fixed name instead. Only buffers ahead of every
+# clock gate are taken, because a timer may pass no rising edge through a
+# gate whose test enable is held at 1, as in shift.
 foreach clock {clk pclk} {
     set best {}
     set todo [list [[$block findBTerm $clock] getNet]]
@@ -114,9 +116,7 @@ foreach clock {clk pclk} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend todo [[$inst findITerm GCLK] getNet]
-            } elseif {[regexp {^BUF} $master]} {
+            if {[regexp {^BUF} $master]} {
                 lappend todo [[$inst findITerm Y] getNet]
                 set gap [arrival_gap [get_pins [$inst getName]/Y] $clock]
                 if {$gap ne "" && ($best eq "" || $gap < [lindex $best 0])} {
