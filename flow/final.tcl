@@ -20,6 +20,9 @@ read_spef $output.spef
 report_stage final
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 foreach clock {clk pclk} {
-    puts [format "final: %s_reference/Y is %.2f ps from the mean arrival of %s" $clock \
-        [arrival_gap [get_pins ${clock}_reference/Y] $clock] $clock]
+    foreach name [list ${clock}_reference ${clock}_shift_reference] {
+        if {[get_cells -quiet $name] eq ""} continue
+        puts [format "final: %s/Y is %.2f ps from the mean arrival of %s" $name \
+            [arrival_gap [get_pins $name/Y] $clock] $clock]
+    }
 }
