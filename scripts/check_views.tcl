@@ -46,16 +46,63 @@ if {$run eq "sdc"} {
     exit
 }
 
-# constraints for the comparison
-# both runs read the block's func constraints with the budgets counted from
-# the clock at the block's port, which is where a top sees the model
-read_sdc $::env(CHECK_SDC)
-set_propagated_clock [all_clocks]
+# constraints with their budgets
+# the block's own constraints pick the register nearest the mean arrival of
+# the extracted clock trees, as they do for sign-off, and the view names its
+# reference pins; both must give the same slack at every port
+if {$run eq "budget"} {
+    read_spef $::env(CHECK_SPEF)
+    set clock_tree_built 1
 
-# the resets' bounds ignore clock latency, and the model carries the clock
-# latency inside its arcs, so both runs time the resets as clocked inputs
-foreach port {rst_n presetn} {
-    unset_path_exceptions -setup -from [get_ports $port]
+    # the block's own shift constraints are read with scan_en free, since
+    # the timer passes no rising edge through a clock gate whose test enable
+    # is held at 1, and their mean arrival would leave out the gated registers
+    if {[info exists ::env(CHECK_UNHELD)]} {
+        rename set_case_analysis sdc_set_case_analysis
+        proc set_case_analysis {value objects} {
+            set kept [lmap object $objects {
+                expr {[get_full_name $object] in $::env(CHECK_UNHELD) ? [continue] : $object}
+            }]
+            if {[llength $kept]} {
+                sdc_set_case_analysis $value $kept
+            }
+        }
+    }
+    read_sdc $::env(CHECK_SDC)
+    set_propagated_clock [all_clocks]
+} else {
+    # both the flat and the model runs count the budgets from the clock at
+    # the block's port, which is where a top sees the model
+    read_sdc $::env(CHECK_SDC)
+    set_propagated_clock [all_clocks]
+
+    # the resets' bounds ignore clock latency, and the model carries the clock
+    # latency inside its arcs, so both runs time the resets as clocked inputs
+    foreach port {rst_n presetn} {
+        unset_path_exceptions -setup -from [get_ports $port]
+    }
+}
+
+# rising arrival at the reference buffers
+# a budget on a pin that its clock's rising edge does not reach is void; the
+# arrival is read with the mode's case analysis, before any port is set free
+if {$run eq "budget"} {
+    foreach clock {clk pclk} {
+        foreach name [list ${clock}_reference ${clock}_shift_reference] {
+            if {[get_pins -quiet $name/Y] eq ""} continue
+            set arrival none
+            with_output_to_variable text [list report_arrival $name/Y]
+            regexp "\\($clock \\^\\) r (\\S+):" $text -> arrival
+            row reference $name/Y $arrival
+        }
+    }
+}
+
+# ports set free of their case analysis
+if {[info exists ::env(CHECK_FREE)]} {
+    foreach port $::env(CHECK_FREE) {
+        unset_case_analysis [get_ports $port]
+    }
 }
 
 # parasitics

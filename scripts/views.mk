@@ -54,15 +54,23 @@ $(VIEWS_ABSTRACT) $(VIEWS_WORK)/txpm.v $(VIEWS_WORK)/txpm_pg.v &: $(call views_s
 	$(call views_session,VIEWS_INPUT=$(VIEWS_LAYOUT) VIEWS_WORK=$(VIEWS_WORK),flow/views_layout.tcl,$(VIEWS_WORK)/layout)
 	@test -s $(VIEWS_ABSTRACT) -a -s $(VIEWS_WORK)/txpm.v -a -s $(VIEWS_WORK)/txpm_pg.v
 
-$(VIEWS_DIR)/txpm.lef: $(VIEWS_ABSTRACT) $(call views_stamp,flow/views_lef.py flow/bumps.py) $(VIEWS_RECIPES)
-	python3 -B flow/views_lef.py $< $@
+# the obstructions are cut back around the signal pins by each layer's
+# spacing, which the kit's technology LEF gives
+VIEWS_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# the openings at the pins stop short of the block's own wires, which the
+# final DEF gives
+$(VIEWS_DIR)/txpm.lef: $(VIEWS_ABSTRACT) $(call views_stamp,flow/views_lef.py flow/bumps.py scripts/check_views.py \
+  $(FLOW_DIR)/6_final.def) $(VIEWS_TECH_LEF) $(VIEWS_RECIPES)
+	python3 -B flow/views_lef.py $< $(VIEWS_TECH_LEF) $(FLOW_DIR)/6_final.def $@
 
 $(VIEWS_DIR)/txpm.v $(VIEWS_DIR)/txpm_pg.v: $(VIEWS_DIR)/%.v: $(VIEWS_WORK)/%.v $(VIEWS_RECIPES)
 	{ echo '// $(views_header)'; cat $<; } > $@
 
 # constraints
-# each mode is written from the extracted layout with its port budgets
-# resolved to a reference register, so that the file stands alone
+# each mode is written from the extracted layout with its port budgets on the
+# reference buffers of the clock trees and its exceptions in their compact
+# form, so that the file stands alone and names no instance of synthesis
 $(VIEWS_MODES:%=$(VIEWS_WORK)/txpm_%.sdc): $(VIEWS_WORK)/txpm_%.sdc: $(call views_stamp,$(VIEWS_LAYOUT) $(VIEWS_SPEF) \
   flow/views_sdc.tcl $(SETUP)) $(VIEWS_CONSTRAINTS) $(VIEWS_MACROS) $(VIEWS_RECIPES)
 	$(call views_session,FLOW_INPUT=$(VIEWS_LAYOUT) FLOW_VIEWS=$(FLOW_DIR)/views VIEWS_SPEF=$(VIEWS_SPEF) \
@@ -70,17 +78,24 @@ $(VIEWS_MODES:%=$(VIEWS_WORK)/txpm_%.sdc): $(VIEWS_WORK)/txpm_%.sdc: $(call view
 	@test -s $@
 
 # the memories' derates name each corner's copy of their library, which the
-# view replaces by the cell alone, once
+# view replaces by the cell alone, once; the drivers lose the name of the
+# slow library, which no fast session holds
 $(VIEWS_MODES:%=$(VIEWS_DIR)/txpm_%.sdc): $(VIEWS_DIR)/txpm_%.sdc: $(VIEWS_WORK)/txpm_%.sdc $(VIEWS_RECIPES)
 	{ echo '# $(views_header)'; \
 	  echo '# The reasons for its exceptions are given in constraints/txpm_$*.sdc.'; \
-	  sed -e '/^#/d' -e 's|get_lib_cells {\([A-Za-z0-9_]*\)_[a-z][a-z]/\1}|get_lib_cells {*/\1}|' $< \
+	  sed -e '/^#/d' -e 's|get_lib_cells {\([A-Za-z0-9_]*\)_[a-z][a-z]/\1}|get_lib_cells {*/\1}|' \
+	    -e 's|^set_driving_cell -library [A-Za-z0-9_]* |set_driving_cell |' $< \
 	  | awk '!/get_lib_cells/ || !seen[$$0]++'; } > $@
 
 # timing models
-# one session for each corner, from the func view without its drivers
+# one session for each corner, from the func view without its drivers and
+# with scan_en left free, so that the models carry the arcs of scan_en into
+# the scan flops and clock gates that the chip's test controller must meet
+VIEWS_SCAN_CASE := ^set_case_analysis 0 \[get_ports {scan_en}\]$$
+
 $(VIEWS_WORK)/model_func.sdc: $(VIEWS_DIR)/txpm_func.sdc $(VIEWS_RECIPES)
-	grep -v '^set_driving_cell' $< > $@
+	@grep -q '$(VIEWS_SCAN_CASE)' $< || { echo "views: no case analysis of scan_en in $<"; exit 1; }
+	grep -v -e '^set_driving_cell' -e '$(VIEWS_SCAN_CASE)' $< > $@
 
 $(call views_stamp,$(VIEWS_WORK)/model_func.sdc): $(VIEWS_WORK)/model_func.sdc
 
@@ -129,6 +144,30 @@ $(VIEWS_CORNERS:%=$(VIEWS_CHECK)/flat_%.tsv): $(VIEWS_CHECK)/flat_%.tsv: $(VIEWS
 	  CHECK_OUTPUT=$@.part,$(basename $@))
 	@mv $@.part $@
 
+# the model is also timed in shift with scan_en free, where both clocks are
+# one group and every arc of scan_en counts
+$(VIEWS_CORNERS:%=$(VIEWS_CHECK)/flat_shift_%.tsv): $(VIEWS_CHECK)/flat_shift_%.tsv: $(VIEWS_CHECK_INPUTS) \
+  $(call views_stamp,$(VIEWS_DIR)/txpm.spef) $(VIEWS_CONSTRAINTS)
+	$(call views_check_session,CHECK_RUN=flat CHECK_CORNER=$* CHECK_SDC=$(SHIFT_SDC) CHECK_FREE=scan_en \
+	  CHECK_SPEF=$(VIEWS_DIR)/txpm.spef CHECK_OUTPUT=$@.part,$(basename $@))
+	@mv $@.part $@
+
+# port slacks of the block's own constraints, against which the view's are held
+# in shift, scan_en is left free, because the timer passes no rising edge
+# through a clock gate whose test enable is held at 1, and the mean arrival
+# would then leave out every gated register; the view is read as it stands,
+# so that its reference pins are seen with the mode's case analysis, and
+# scan_en is set free after
+budget_free = $(if $(filter shift_%,$*),CHECK_UNHELD=scan_en)
+VIEWS_BUDGETS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_CORNERS:%=$(VIEWS_CHECK)/budget_$(mode)_%.tsv))
+
+$(VIEWS_BUDGETS): $(VIEWS_CHECK)/budget_%.tsv: $(VIEWS_CHECK_INPUTS) $(call views_stamp,$(VIEWS_DIR)/txpm.spef) \
+  $(VIEWS_CONSTRAINTS)
+	$(call views_check_session,CHECK_RUN=budget CHECK_CORNER=$(lastword $(subst _, ,$*)) $(budget_free) \
+	  CHECK_SDC=constraints/txpm_$(firstword $(subst _, ,$*)).sdc CHECK_SPEF=$(VIEWS_DIR)/txpm.spef \
+	  CHECK_OUTPUT=$@.part,$(basename $@))
+	@mv $@.part $@
+
 $(VIEWS_MODES:%=$(VIEWS_CHECK)/sdc_%_view.sdc): $(VIEWS_CHECK)/sdc_%_view.sdc: $(VIEWS_CHECK_INPUTS) \
   $(call views_stamp,$(VIEWS_DIR)/txpm_%.sdc)
 	$(call views_check_session,CHECK_RUN=sdc CHECK_CORNER=ss CHECK_SDC=$(VIEWS_DIR)/txpm_$*.sdc CHECK_WRITTEN=$@.part \
@@ -140,31 +179,48 @@ $(VIEWS_MODES:%=$(VIEWS_CHECK)/sdc_%_source.sdc): $(VIEWS_CHECK)/sdc_%_source.sd
 	  CHECK_OUTPUT=$(basename $@).rows,$(basename $@))
 	@mv $@.part $@
 
-VIEWS_CHECK_RUNS := $(VIEWS_CORNERS:%=$(VIEWS_CHECK)/flat_%.tsv) \
-  $(foreach mode,$(VIEWS_MODES),$(VIEWS_CHECK)/sdc_$(mode)_view.sdc $(VIEWS_CHECK)/sdc_$(mode)_source.sdc)
+VIEWS_CHECK_RUNS := $(VIEWS_CORNERS:%=$(VIEWS_CHECK)/flat_%.tsv) $(VIEWS_CORNERS:%=$(VIEWS_CHECK)/flat_shift_%.tsv) \
+  $(VIEWS_BUDGETS) $(foreach mode,$(VIEWS_MODES),$(VIEWS_CHECK)/sdc_$(mode)_view.sdc $(VIEWS_CHECK)/sdc_$(mode)_source.sdc)
 views_check = python3 -B scripts/check_views.py --views $(1) --check $(VIEWS_CHECK) --work $(2) \
-	--def $(FLOW_DIR)/6_final.def --gds $(FLOW_DIR)/6_final.gds --power signoff/txpm.toml \
-	--macros $(FLOW_DIR)/views --sdc $(FUNC_SDC) --sta "$(VIEWS_STA)" --timeout $(VIEWS_TIMEOUT)
+	--def $(FLOW_DIR)/6_final.def --gds $(FLOW_DIR)/6_final.gds --power signoff/txpm.toml --tech $(VIEWS_TECH_LEF) \
+	--macros $(FLOW_DIR)/views --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --spef $(VIEWS_DIR)/txpm.spef \
+	--sta "$(VIEWS_STA)" --timeout $(VIEWS_TIMEOUT)
 
 check-views: views $(VIEWS_CHECK_RUNS)
 	@$(call views_check,$(VIEWS_DIR),$(VIEWS_CHECK)/model)
 
-# the case times the fast model with the driving cell of clk counted into
-# its arcs, and reads the LEF with m_axis_tvalid on the west edge; the check
-# must fail on exactly these two views
+# the case plants a fault in each kind of view: the fast model with the
+# driving cell of clk counted into its arcs, the slow model without the arcs
+# of scan_en, the LEF with m_axis_tvalid on the west edge and an opening over
+# the longest M6 wire, and the func SDC with the budgets of clk on the clock
+# root; the check must fail on exactly these views, and on each fault
 VIEWS_CASE := $(VIEWS_CHECK)/case
 
 check-views-case: views $(VIEWS_CHECK_RUNS)
 	@rm -rf $(VIEWS_CASE) && mkdir -p $(VIEWS_CASE)/views
-	@for view in txpm_ss.lib $(VIEWS_MODES:%=txpm_%.sdc) txpm.v txpm_pg.v txpm.gds; do \
+	@for view in txpm_shift.sdc txpm.v txpm_pg.v txpm.gds; do \
 	  ln -s $(abspath $(VIEWS_DIR))/$$view $(VIEWS_CASE)/views/; done
 	@python3 -B tests/cases/views_ff_clock_driver.py $(VIEWS_DIR)/txpm_ff.lib $(VIEWS_CASE)/views/txpm_ff.lib
-	@python3 -B tests/cases/views_lef_pin_west.py $(VIEWS_DIR)/txpm.lef $(VIEWS_CASE)/views/txpm.lef
+	@python3 -B tests/cases/views_lib_no_scan_en.py $(VIEWS_DIR)/txpm_ss.lib $(VIEWS_CASE)/views/txpm_ss.lib
+	@python3 -B tests/cases/views_lef_pin_west.py $(VIEWS_DIR)/txpm.lef $(VIEWS_CASE)/pin_west.lef
+	@python3 -B tests/cases/views_lef_uncovered_wire.py $(VIEWS_CASE)/pin_west.lef $(FLOW_DIR)/6_final.def \
+	  $(VIEWS_CASE)/views/txpm.lef > $(VIEWS_CASE)/wire.txt
+	@python3 -B tests/cases/views_sdc_far_reference.py $(VIEWS_DIR)/txpm_func.sdc $(VIEWS_DIR)/txpm.v \
+	  $(VIEWS_CASE)/views/txpm_func.sdc
 	@if $(call views_check,$(VIEWS_CASE)/views,$(VIEWS_CASE)/model) > $(VIEWS_CASE).log 2>&1; then \
 	  cat $(VIEWS_CASE).log; echo "$@: FAIL the check passed bad views"; exit 1; fi
 	@cat $(VIEWS_CASE).log
-	@grep -q '^check-views: lib ff: m_axis_tdata\[0\] setup' $(VIEWS_CASE).log \
-	  && grep -q '^check-views: lef: m_axis_tvalid on M4 west in the LEF, M4 east in the DEF' $(VIEWS_CASE).log \
-	  && grep -q '^check-views: FAIL 7 of 9' $(VIEWS_CASE).log \
+	@read net layer < $(VIEWS_CASE)/wire.txt; log=$(VIEWS_CASE).log; \
+	  grep -q '^check-views: lib ff: m_axis_tdata\[0\] setup' $$log \
+	  && grep -q '^check-views: lib ff scan: m_axis_tdata\[0\] setup' $$log \
+	  && grep -q '^check-views: lib ss: scan_en has no setup arc' $$log \
+	  && grep -q '^check-views: lib ss: scan_en has no hold arc' $$log \
+	  && grep -q '^check-views: lib ss scan: scan_en setup is INF in the model' $$log \
+	  && grep -q '^check-views: lef: m_axis_tvalid on M4 west in the LEF, M4 east in the DEF' $$log \
+	  && grep -F "check-views: lef: $$net: " $$log | grep -q " shapes on $$layer lie within the spacing of an opening" \
+	  && grep -q '^check-views: sdc func: a budget of clk refers to' $$log \
+	  && grep -q '^check-views: sdc func: ss: .* in the view' $$log \
+	  && grep -q '^check-views: sdc func: ff: .* in the view' $$log \
+	  && grep -q '^check-views: FAIL 5 of 11' $$log \
 	  || { echo "$@: FAIL the check failed, but not on the planted faults alone"; exit 1; }
 	@echo "$@: PASS the check fails on the bad views"
