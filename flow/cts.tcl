@@ -106,7 +106,18 @@ dict for {key iterms} $memories {
     insert_buffer -buffer_cell $flow(macro_clock_buffer) -load_pins $pins \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name clock_memory_$count -net_name clock_memory_$count
-    puts [format "cts: %s fed from %s" [$inst getName] [$parent getName]]
+
+    # the memory's buffer loads the net above it as much as two leaf
+    # buffers, which the builder did not count, so that net's driver is
+    # given the memory buffer's size
+    foreach iterm [$parent getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] getName] ne $flow(macro_clock_buffer)} {
+            replace_cell [$driver getName] $flow(macro_clock_buffer)
+        }
+    }
+    puts [format "cts: %s fed from %s, driven by %s" [$inst getName] [$parent getName] [$driver getName]]
     incr count
 }
 
