@@ -127,9 +127,20 @@ $(FLOW_DIR)/5_4_extract.spef: $(call stamp,$(FLOW_DIR)/5_3_fill.def) $(call stag
 $(FLOW_DIR)/6_1_eco.odb: $(call stamp,$(FLOW_DIR)/5_3_fill.def $(FLOW_DIR)/5_4_extract.spef) $(call timed_inputs,eco)
 	$(call pnr,eco,5_3_fill,6_1_eco,FLOW_PARASITICS=$(FLOW_DIR)/5_4_extract.spef)
 
+# budget reference buffers, read in one open-timer session a corner
+REFERENCE_STA ?= sta -threads 4 -exit
+REFERENCES := $(foreach corner,ss ff,$(FLOW_DIR)/6_1_reference_$(corner).tsv)
+
+$(REFERENCES): $(FLOW_DIR)/6_1_reference_%.tsv: $(call stamp,$(FLOW_DIR)/6_1_eco.def $(FLOW_DIR)/5_4_extract.spef \
+  flow/reference.tcl flow/settings.tcl) $(STAMPS)/constraints.sha256 $(VIEWS)
+	@REFERENCE_CORNER=$* REFERENCE_NETLIST=$(FLOW_DIR)/6_1_eco.v REFERENCE_SPEF=$(FLOW_DIR)/5_4_extract.spef \
+	  REFERENCE_SDC=$(FUNC_SDC) FLOW_VIEWS=$(FLOW_DIR)/views REFERENCE_OUTPUT=$@.part \
+	  $(REFERENCE_STA) flow/reference.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
+	@mv $@.part $@
+
 # final layout
-$(FLOW_DIR)/6_final.odb: $(call stamp,$(FLOW_DIR)/6_1_eco.def) $(call timed_inputs,final)
-	$(call pnr,final,6_1_eco,6_final)
+$(FLOW_DIR)/6_final.odb: $(call stamp,$(FLOW_DIR)/6_1_eco.def $(REFERENCES)) $(call timed_inputs,final)
+	$(call pnr,final,6_1_eco,6_final,FLOW_REFERENCES="$(REFERENCES)")
 
 # the memories have no drawn layout and stay empty cells, as black boxes
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -149,14 +160,6 @@ $(FLOW_DIR)/layout_doc.png: $(call stamp,$(FLOW_DIR)/6_final.def flow/image.tcl 
 	  $(KLAYOUT) -z -nc -rx -r flow/image_draw.py >> $(FLOW_DIR)/layout.log 2>&1 || { tail -20 $(FLOW_DIR)/layout.log; exit 1; }
 	$(KLAYOUT) -zz -r flow/palette.py -rd source=$(FLOW_DIR)/layout.png -rd target=$@
 
-# committed documents
-# every target above writes under build/ alone; this one renews the committed
-# picture and tables from the finished layout and sign-off run
-.PHONY: docs
-docs: image power-report doc/integration_pins.rst
-	cp $(FLOW_DIR)/layout_doc.png doc/layout.png
-	cp $(POWER_DIR)/tables.rst doc/power_tables.rst
-
 # sign-off
 # the hand-off views come first, since the sign-off compares them with the
 # committed ones; the whole run takes about 25 minutes and up to 36 GB, so
@@ -169,6 +172,7 @@ SIGNOFF_FLAGS ?=
 signoff: final image
 	$(MAKE) views FLOW_DIR=$(FLOW_DIR)
 	signoff run signoff/txpm.toml -D flow_dir=$(FLOW_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(MAKE) trial trial-case trial-flat FLOW_DIR=$(FLOW_DIR)
 	$(MAKE) own-checks FLOW_DIR=$(FLOW_DIR)
 	$(MAKE) power-report FLOW_DIR=$(FLOW_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT)
 
@@ -239,3 +243,13 @@ drc-windows:
 -include scripts/views.mk
 -include scripts/closure.mk
 -include scripts/power.mk
+-include trial/trial.mk
+
+# committed documents
+# every target above writes under build/ alone; this one renews the committed
+# picture and tables from the finished layout and sign-off run
+.PHONY: docs
+docs: image power-report doc/integration_pins.rst $(TRIAL_DIR)/trial_doc.png
+	cp $(FLOW_DIR)/layout_doc.png doc/layout.png
+	cp $(POWER_DIR)/tables.rst doc/power_tables.rst
+	cp $(TRIAL_DIR)/trial_doc.png doc/trial.png

@@ -100,54 +100,6 @@ if {[failing]} {
     puts "eco: nothing to repair"
 }
 
-# budget reference pins
-# the hand-off constraints count every port budget from one clock pin of
-# each clock, and a name made up by the tree builder would move with every
-# run; the buffer whose output is nearest the registers' mean arrival at
-# both corners is given a fixed name instead. A timer may pass no rising
-# edge through a clock gate whose test enable is held at 1, so shift counts
-# from the nearest buffer ahead of every gate, which func also takes when it
-# is the nearest of all.
-foreach clock {clk pclk} {
-    set best(any) {}
-    set best(ungated) {}
-    set todo [list [list [[$block findBTerm $clock] getNet] ungated]]
-    while {[llength $todo]} {
-        set todo [lassign $todo entry]
-        lassign $entry net side
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^ICG} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend todo [list [[$inst findITerm GCLK] getNet] gated]
-            } elseif {[regexp {^BUF} $master]} {
-                lappend todo [list [[$inst findITerm Y] getNet] $side]
-                set gap [arrival_gap [get_pins [$inst getName]/Y] $clock]
-                if {$gap eq ""} continue
-                foreach kind [expr {$side eq "ungated" ? {any ungated} : {any}}] {
-                    if {$best($kind) eq "" || $gap < [lindex $best($kind) 0]} {
-                        set best($kind) [list $gap $inst [$inst getName]]
-                    }
-                }
-            }
-        }
-    }
-    if {$best(ungated) eq ""} {
-        error "eco: no buffer ahead of the gates on the $clock tree"
-    }
-    foreach {kind name} [list any ${clock}_reference ungated ${clock}_shift_reference] {
-        lassign $best($kind) gap inst former
-        if {$kind eq "ungated" && $inst eq [lindex $best(any) 1]} {
-            puts "eco: $clock shift budgets refer to ${clock}_reference/Y as well"
-            continue
-        }
-        $inst rename $name
-        puts [format "eco: %s budgets refer to %s/Y, formerly %s, %.2f ps from the mean arrival" \
-            [expr {$kind eq "any" ? $clock : "$clock shift"}] $name $former $gap]
-    }
-}
-
 write_db $output.odb
 write_def $output.def
 write_verilog $output.v

@@ -68,21 +68,3 @@ proc report_port_registers {stage clock} {
     puts [format "%s: %d port registers of %s, mean arrival %.1f ps, farthest %+.1f ps at %s" \
         $stage $count $clock $mean $worst $worst_pin]
 }
-
-# largest gap, over both corners, between the clock arrival at a pin and the
-# mean arrival at the clock's registers, which is found once a clock
-proc arrival_gap {pin clock} {
-    global mean_arrivals
-    set gap 0.0
-    foreach scene {ss ff} {
-        if {![info exists mean_arrivals($clock,$scene)]} {
-            set mean_arrivals($clock,$scene) [mean_clock_arrival $clock $scene]
-        }
-        set arrival [clock_arrival $pin $scene $clock]
-        if {$arrival eq ""} {
-            return ""
-        }
-        set gap [expr {max($gap, abs($arrival - $mean_arrivals($clock,$scene)))}]
-    }
-    return $gap
-}
