@@ -1,8 +1,7 @@
 """Writes the block's LEF from the router's abstract, with the supply pins cut
-down to the pieces of the M9 straps that lie under the chip's bumps, and the
-obstructions cut back around the signal pins.
+down to the pieces of the M9 straps that lie under the chip's bumps.
 
-    python3 flow/views_lef.py ABSTRACT.lef TECH.lef FINAL.def OUTPUT.lef
+    python3 flow/views_lef.py ABSTRACT.lef OUTPUT.lef
 """
 
 import re
@@ -49,116 +48,7 @@ def landings(width, height):
     return found
 
 
-def spacings(tech):
-    """{layer: minimum spacing in nm} of the routing layers of a technology LEF."""
-    found = {}
-    layer = None
-    table = False
-    for line in Path(tech).read_text().splitlines():
-        words = line.split("#")[0].replace(";", " ").split()
-        if words[:1] == ["LAYER"] and len(words) == 2:
-            layer, table = words[1], False
-        elif words[:1] == ["END"] and words[1:2] == [layer]:
-            layer = None
-        elif layer in ROUTING and layer not in found:
-            if words[:1] == ["SPACING"] and len(words) == 2:
-                found[layer] = round(float(words[1]) * UNITS)
-            elif words[:1] == ["SPACINGTABLE"]:
-                table = True
-            elif table and words[:1] == ["WIDTH"]:
-                found[layer] = round(min(float(word) for word in words[2:]) * UNITS)
-    missing = [layer for layer in ROUTING if layer not in found]
-    if missing:
-        sys.exit(f"views_lef: no spacing for {', '.join(missing)} in {tech}")
-    return found
-
-
-def signal_pins(lines):
-    """[(name, layer, (x0, y0, x1, y1))] in nm of the shapes of every signal pin."""
-    shapes = []
-    for index, line in enumerate(lines):
-        words = line.split()
-        if words[:1] != ["PIN"]:
-            continue
-        block = [entry.replace(";", " ").split() for entry in lines[index:lines.index(f"  END {words[1]}\n", index)]]
-        if ["USE", "SIGNAL"] not in block:
-            continue
-        layer = None
-        for entry in block:
-            if entry[:1] == ["LAYER"]:
-                layer = entry[1]
-            elif entry[:1] == ["RECT"]:
-                shapes.append((words[1], layer, tuple(round(float(word) * UNITS) for word in entry[1:5])))
-    return shapes
-
-
-def pieces(width, height, holes):
-    """Rectangles that cover the die but the holes, merged along one axis."""
-    cuts = sorted({0, height, *(y for _, y0, _, y1 in holes for y in (y0, y1))})
-    bands = []
-    for low, high in zip(cuts, cuts[1:]):
-        free = []
-        start = 0
-        for x0, _, x1, _ in sorted(hole for hole in holes if hole[1] < high and hole[3] > low):
-            if x0 > start:
-                free.append((start, x0))
-            start = max(start, x1)
-        if start < width:
-            free.append((start, width))
-        if bands and bands[-1][2] == free:
-            bands[-1][1] = high
-        else:
-            bands.append([low, high, free])
-    return [(x0, low, x1, high) for low, high, free in bands for x0, x1 in free]
-
-
-def openings(width, height, pins, spacing, shapes, remainder):
-    """{layer: [rectangles]} of the opening at each signal pin, one spacing
-    wider than the pin on its inner sides, less one spacing around every wire
-    of another net, which so stays under the obstruction."""
-    found = {}
-    for name, layer, pin in pins:
-        gap = spacing[layer]
-        x0, y0, x1, y1 = pin
-        hole = (max(0, x0 - gap), max(0, y0 - gap), min(width, x1 + gap), min(height, y1 + gap))
-        cutters = []
-        for net, other in shapes.get(layer, ()):
-            cutter = (other[0] - gap, other[1] - gap, other[2] + gap, other[3] + gap)
-            if net != name and cutter[0] < hole[2] and cutter[2] > hole[0] and cutter[1] < hole[3] and cutter[3] > hole[1]:
-                cutters.append(cutter)
-        found.setdefault(layer, []).extend(remainder([hole], cutters))
-    return found
-
-
-def edge_shapes(def_path, tech, width, height, reach):
-    """{layer: [(net, rectangle)]} of the routed shapes within reach of the
-    die's edge, in nm."""
-    sys.path.insert(0, str(Path(__file__).parent.parent / "scripts"))
-    from check_views import def_text, net_shapes, read_tech  # noqa: E402
-    layers, fixed_vias = read_tech(tech)
-    found = {}
-    for net, layer, rect in net_shapes(def_text(def_path), layers, fixed_vias):
-        if layer not in ROUTING:
-            continue
-        x0, y0, x1, y1 = rect
-        if x0 < reach or y0 < reach or x1 > width - reach or y1 > height - reach:
-            found.setdefault(layer, []).append((net.replace("\\", ""), rect))
-    return found
-
-
-def obstructions(width, height, holes_by_layer):
-    """{layer: [rectangles]} that block every routing layer but the openings."""
-    found = {}
-    for layer in ROUTING:
-        holes = holes_by_layer.get(layer, [])
-        across = pieces(width, height, holes)
-        turned = [(x0, y0, x1, y1) for y0, x0, y1, x1 in
-                  pieces(height, width, [(y0, x0, y1, x1) for x0, y0, x1, y1 in holes])]
-        found[layer] = min(across, turned, key=len)
-    return found
-
-
-def main(source, tech, layout, target):
+def main(source, target):
     lines = Path(source).read_text().splitlines(keepends=True)
     while lines and lines[0].startswith("#"):
         lines.pop(0)
@@ -186,19 +76,14 @@ def main(source, tech, layout, target):
         lines[start:end] = kept + ports
 
     # obstructions
-    # the threshold-voltage layers carry no routing and are left out
+    # every routing layer is blocked over the whole die, the pins included,
+    # as the router's abstract writes it; the threshold-voltage layers carry
+    # no routing and are left out
     start = lines.index("  OBS\n")
     end = lines.index("  END\n", start)
-    pins = signal_pins(lines[:start])
-    if not pins:
-        sys.exit(f"views_lef: no signal pin in {source}")
-    spacing = spacings(tech)
-    shapes = edge_shapes(layout, tech, width, height, max(rect[2] - rect[0] for _, _, rect in pins) * 4)
-    from check_views import remainder  # noqa: E402
     blocked = ["  OBS\n"]
-    for layer, rects in obstructions(width, height, openings(width, height, pins, spacing, shapes, remainder)).items():
-        blocked.append(f"    LAYER {layer} ;\n")
-        blocked += [f"     RECT  {' '.join(microns(value) for value in rect)} ;\n" for rect in rects]
+    for layer in ROUTING:
+        blocked += [f"    LAYER {layer} ;\n", f"     RECT  0 0 {microns(width)} {microns(height)} ;\n"]
     lines[start:end] = blocked
 
     Path(target).write_text(HEADER + "".join(lines))

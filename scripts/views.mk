@@ -58,11 +58,8 @@ $(VIEWS_ABSTRACT) $(VIEWS_WORK)/txpm.v $(VIEWS_WORK)/txpm_pg.v &: $(call views_s
 # spacing, which the kit's technology LEF gives
 VIEWS_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-# the openings at the pins stop short of the block's own wires, which the
-# final DEF gives
-$(VIEWS_DIR)/txpm.lef: $(VIEWS_ABSTRACT) $(call views_stamp,flow/views_lef.py flow/bumps.py scripts/check_views.py \
-  $(FLOW_DIR)/6_final.def) $(VIEWS_TECH_LEF) $(VIEWS_RECIPES)
-	python3 -B flow/views_lef.py $< $(VIEWS_TECH_LEF) $(FLOW_DIR)/6_final.def $@
+$(VIEWS_DIR)/txpm.lef: $(VIEWS_ABSTRACT) $(call views_stamp,flow/views_lef.py flow/bumps.py) $(VIEWS_RECIPES)
+	python3 -B flow/views_lef.py $< $@
 
 $(VIEWS_DIR)/txpm.v $(VIEWS_DIR)/txpm_pg.v: $(VIEWS_DIR)/%.v: $(VIEWS_WORK)/%.v $(VIEWS_RECIPES)
 	{ echo '// $(views_header)'; cat $<; } > $@
