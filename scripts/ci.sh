@@ -48,6 +48,8 @@ step flow make ci-flow
 step equivalence make equivalence
 step equivalence-case make equivalence-case
 step early early_checks
+step trial make trial
+step trial-case make trial-case
 
 echo
 echo "ci: ${passed} passed, ${failed} failed"
