@@ -172,9 +172,10 @@ SIGNOFF_FLAGS ?=
 signoff: final image
 	$(MAKE) views FLOW_DIR=$(FLOW_DIR)
 	signoff run signoff/txpm.toml -D flow_dir=$(FLOW_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-	$(MAKE) trial trial-case trial-flat FLOW_DIR=$(FLOW_DIR)
+	$(MAKE) trial trial-case FLOW_DIR=$(FLOW_DIR)
 	$(MAKE) own-checks FLOW_DIR=$(FLOW_DIR)
 	$(MAKE) power-report FLOW_DIR=$(FLOW_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT)
+	$(MAKE) trial-flat FLOW_DIR=$(FLOW_DIR)
 
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 

@@ -59,6 +59,9 @@ if {[llength $instances] != $trial(instances)} {
 
 read_sdc $::env(TRIAL_SDC)
 source $platform/setRC.tcl
+
+# cells kept out, as in the block
+set_dont_use $trial(dont_use)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
@@ -263,6 +266,50 @@ global_placement -density 0.5
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
+
+# pin drivers
+# the models' setup and hold arcs are single values taken with a sharp edge
+# at each pin, so every input pin of every instance but the clocks whose
+# driver stands farther than a few microns away, or which shares its net with
+# another instance, gets a buffer of its own just outside the edge
+set pin_buffers 0
+foreach inst $instances {
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $name in {clk pclk}} continue
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set near 0
+        set shared 0
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other getInst] ne $inst && [[[$other getInst] getMaster] getName] eq "txpm"} {
+                set shared 1
+            } elseif {[$other isOutputSignal]} {
+                set driver [$other getBBox]
+                set near [expr {abs(([$driver xMin] + [$driver xMax]) / 2 - $x)
+                                + abs(([$driver yMin] + [$driver yMax]) / 2 - $y) < [dbu $trial(pin_driver_reach)]}]
+            }
+        }
+        if {$near && !$shared} continue
+        set step [dbu $trial(pin_buffer_gap)]
+        if {$x <= [$box xMin]} {
+            set x [expr {[$box xMin] - $step}]
+        } elseif {$x >= [$box xMax]} {
+            set x [expr {[$box xMax] + $step}]
+        } elseif {$y >= [$box yMax]} {
+            set y [expr {[$box yMax] + $step}]
+        } else {
+            set y [expr {[$box yMin] - $step}]
+        }
+        insert_buffer -buffer_cell $trial(pin_buffer) -load_pins [get_pins [$inst getName]/$name] \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name trial_pin_buffer_$pin_buffers -net_name trial_pin_net_$pin_buffers
+        incr pin_buffers
+    }
+}
+puts "trial: $pin_buffers pin buffers"
 detailed_placement
 check_placement -verbose
 

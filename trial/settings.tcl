@@ -48,8 +48,8 @@ set trial(m9_strap) {1.6 5.4 2.7}
 set trial(launch_latency) 222
 set trial(capture_latency) 60
 
-# the rest of the launching banks' delay, some 30 ps at SS and 18 ps at FF
-set trial(launch_delay_stages) 2
+# the rest of the launching banks' delay, some 45 ps at SS and 27 ps at FF
+set trial(launch_delay_stages) 3
 set trial(launch_delay_buffer) BUFx4f_ASAP7_75t_SL
 
 # mean insertion from the pin to the block's registers, where the port
@@ -61,6 +61,11 @@ set trial(insertion_ff) 123.0
 set trial(apb_insertion_ss) 204.3
 set trial(apb_insertion_ff) 128.3
 
+# a buffer just outside each input pin of each instance
+set trial(pin_buffer) BUFx4f_ASAP7_75t_SL
+set trial(pin_buffer_gap) 1.5
+set trial(pin_driver_reach) 5.0
+
 # cells
 set trial(site) asap7sc7p5t
 set trial(tap_master) TAPCELL_ASAP7_75t_L
@@ -68,6 +73,7 @@ set trial(tap_distance) 25
 set trial(clock_root_buffer) BUFx16f_ASAP7_75t_SL
 set trial(clock_buffers) {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 set trial(hold_margin) 10
+set trial(dont_use) {*_ASAP7_75t_R *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* ICG* DHL*}
 set trial(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing

@@ -37,6 +37,7 @@ row instances [llength $instances]
 
 read_sdc $::env(TRIAL_SDC)
 set_propagated_clock [all_clocks]
+
 read_spef $::env(TRIAL_SPEF)
 if {$flat} {
     foreach inst $instances {

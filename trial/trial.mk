@@ -77,20 +77,27 @@ trial-case: $(TRIAL_SYNTH) $(TRIAL_MACRO_VIEWS)
 # the routed top timed once more in mode func with each instance flat, from
 # the block's final netlist and extraction, against the Liberty-based timing
 # of the same layout; it needs the views of make views and the layout of
-# make trial, and both must come from the layout of the committed views
+# make trial, and both must come from the layout of the committed views. Both
+# sides are timed in the router's timer, which joins each instance's
+# extraction to the top's at the instance pins: the open timer left those
+# nets partly unannotated and read the flat top up to 100 ps off the models
+# on the same layout
 TRIAL_BLOCK_NETLIST ?= $(VIEWS_DIR)/txpm.v
 TRIAL_BLOCK_SPEF ?= $(VIEWS_DIR)/txpm.spef
 
 trial-flat: $(TRIAL_MACRO_VIEWS)
-	@for file in $(TRIAL_BLOCK_NETLIST) $(TRIAL_BLOCK_SPEF) $(TRIAL_DIR)/run/txpm_trial.v $(TRIAL_DIR)/run/txpm_trial.spef \
-	  $(foreach corner,ss ff,$(TRIAL_DIR)/run/top_func_$(corner).tsv); do \
+	@for file in $(TRIAL_BLOCK_NETLIST) $(TRIAL_BLOCK_SPEF) $(TRIAL_DIR)/run/txpm_trial.v $(TRIAL_DIR)/run/txpm_trial.spef; do \
 	  test -s $$file || { echo "trial-flat: FAIL $$file is missing"; exit 1; }; done
 	@for corner in ss ff; do for mode in func; do \
+	  $(call trial_session,$(TRIAL_DIR)/run,model_in_router_$${mode}_$$corner,TRIAL_CORNER=$$corner TRIAL_MODE=$$mode \
+	    TRIAL_SDC=trial/txpm_trial_$$mode.sdc TRIAL_NETLIST=$(TRIAL_DIR)/run/txpm_trial.v \
+	    TRIAL_SPEF=$(TRIAL_DIR)/run/txpm_trial.spef TRIAL_VIEWS=views \
+	    TRIAL_OUTPUT=$(TRIAL_DIR)/run/model_in_router_$${mode}_$$corner.tsv,$(PNR_RUN) trial/timing.tcl); \
 	  $(call trial_session,$(TRIAL_DIR)/run,flat_$${mode}_$$corner,TRIAL_CORNER=$$corner TRIAL_MODE=$$mode \
 	    TRIAL_SDC=trial/txpm_trial_$$mode.sdc TRIAL_NETLIST=$(TRIAL_DIR)/run/txpm_trial.v \
 	    TRIAL_SPEF=$(TRIAL_DIR)/run/txpm_trial.spef TRIAL_MACROS=$(TRIAL_MACROS) \
 	    TRIAL_BLOCK_NETLIST=$(TRIAL_BLOCK_NETLIST) TRIAL_BLOCK_SPEF=$(TRIAL_BLOCK_SPEF) \
-	    TRIAL_OUTPUT=$(TRIAL_DIR)/run/flat_$${mode}_$$corner.tsv,$(TRIAL_STA) trial/timing.tcl); done; done
+	    TRIAL_OUTPUT=$(TRIAL_DIR)/run/flat_$${mode}_$$corner.tsv,$(PNR_RUN) trial/timing.tcl); done; done
 	@python3 -B trial/trial_report.py report --work $(TRIAL_DIR)/run --settings trial/settings.tcl --flat
 
 # picture of the trial's layout

@@ -216,7 +216,7 @@ def judge_flat(work, faults, lines):
     # the models describe mode func alone, so shift is not compared
     for corner in CORNERS:
         for mode in ("func",):
-            model = read_top(work / f"top_{mode}_{corner}.tsv")
+            model = read_top(work / f"model_in_router_{mode}_{corner}.tsv")
             flat = read_top(work / f"flat_{mode}_{corner}.tsv")
             differences = {"setup": (0.0, ""), "hold": (0.0, "")}
             compared = 0
