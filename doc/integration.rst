@@ -37,15 +37,13 @@ equal to the rebuilt ones.
      - yes
      - CLASS BLOCK, 173.745 by 115.83 um, the 374 signal pins on their edges
        and layers as placed, VDD and VSS pins under the chip's bumps, and
-       obstructions over the whole die on M1 to M9 and the threshold-voltage
-       layers
+       obstructions over the whole die on M1 to M9
    * - Liberty
      - ``txpm_ss.lib``, ``txpm_ff.lib``
      - yes
-     - timing models in mode ``func`` with the final parasitics, one corner a
-       session: setup and hold of every input and clock to output of every
-       output, against ``clk`` or ``pclk``, with the clock insertion delay
-       inside the arcs
+     - timing models with the final parasitics, one corner a session: setup
+       and hold of every input and clock to output of every output, against
+       ``clk`` or ``pclk``, with the clock insertion delay inside the arcs
    * - SPEF
      - ``txpm.spef``
      - no
@@ -53,24 +51,34 @@ equal to the rebuilt ones.
    * - SDC
      - ``txpm_func.sdc``, ``txpm_shift.sdc``
      - yes
-     - each mode's constraints standing alone, with the port budgets resolved
-       to the register nearest the mean clock arrival and every number
-       written out
+     - each mode's constraints standing alone, with the port budgets counted
+       from the flow's reference buffers and every number written out
 
 The LEF is the router's abstract of the final database, with its supply pins
-cut down to the pieces of the M9 straps under the bump pads. The Liberty
+cut down to the pieces of the M9 straps under the bump pads. Its obstructions
+cover M1 to M9 over the whole die, the pins included, and the
+threshold-voltage layers, which carry no routing, are left out. The Liberty
 models were written by the router from the ``func`` SDC with every
 ``set_driving_cell`` line removed, because a driving cell on the clock port is
-counted into every arc (10.6 ps at FF and 22.5 ps at SS on ``clk``). The
-clock-to-output and clock-tree arcs are nominal, while the setup and hold arcs
-carry the block's 5% derate, so a chip should derate the instance like any
-cell. ``scan_en`` is held at 0 in ``func`` and has no arcs. ``rst_n`` and
-``presetn`` have setup arcs only, because their hold check is dropped.
+counted into every arc (10.6 ps at FF and 22.5 ps at SS on ``clk``), and with
+``scan_en`` free, so that it has setup and hold arcs for both edges against
+``clk`` and ``pclk`` to every scan flop and clock-gate test enable. Every other
+arc is the same as with ``scan_en`` held at 0. The clock-to-output and
+clock-tree arcs are nominal, while the setup and hold arcs carry the block's 5%
+derate, so a chip should derate the instance like any cell. ``rst_n`` and
+``presetn`` have setup arcs only, because their hold check is dropped. The
+models serve both modes, since ``func`` holds ``scan_en`` at 0 and ``shift``
+times the same arcs at the scan clock.
 
 ``make check-views`` reads each Liberty model in a timing session around the
 block's ports with the budgets below and compares every port's setup and hold
-slack with the block's own timing of the final layout at that corner. It also
-holds the LEF's size, pins, edges and layers to the final DEF.
+slack with the block's own timing of the final layout at that corner, once in
+``func`` and once in ``shift`` with ``scan_en`` free. It fails when a signal
+pin of the LEF has no arc in the models (the clocks and the resets' hold
+aside). It holds the LEF's size, pins, edges and layers to the final DEF and
+every routed shape of the DEF on M1 to M9 under an obstruction with the
+layer's spacing, and it times each hand-off SDC against the block's own
+constraints (see `Port budgets`_).
 
 The Liberty models must lie within 4 ps of the flat timing on every port's
 setup and hold slack. Inside the block the model repeats the flat timing with
@@ -88,8 +96,11 @@ a driving cell counted into the arcs adds 10.6 ps at FF, a missing derate
 moves a 226 ps clock-to-output arc by 11 ps, and the other corner's model is
 off by more than 100 ps. The tolerance of 4 ps lies above the boundary error
 and below half the smallest fault. On the final layout the worst differences
-were 1.9 ps (setup) and 1.4 ps (hold) at SS, and 2.3 ps and 1.9 ps at FF
-(``make check-views`` in run release-1.0).
+were 2.0 ps (setup) and 1.6 ps (hold) at SS, and 2.6 ps and 2.4 ps at FF, the
+same with ``scan_en`` free in ``shift`` (``make check-views`` on the final
+layout of release 1.1). In the chip-level trial the same models agreed with
+the flat timing of four instances within 2.9 ps (see
+`Arrangement in the chip`_).
 
 Outline and pins
 ----------------
@@ -138,19 +149,21 @@ Clocks
    * - ``clk``
      - 0.889 ns
      - 27 ps, 10 ps
-     - 212.4 ps, 157.8 ps, 128.7 ps (205.2 to 225.1 ps over the registers at SS)
+     - 218.0 ps, 162.6 ps, 133.6 ps (191.9 to 235.1 ps over the registers at SS)
    * - ``pclk``
      - 5.0 ns
      - 150 ps, 150 ps
-     - 211.1 ps, 158.5 ps, 130.2 ps (202.4 to 220.8 ps at SS)
+     - 226.8 ps, 169.7 ps, 138.9 ps (213.6 to 238.3 ps at SS)
 
 The insertion delays are the mean arrivals at the registers' clock pins, with
 the final parasitics and a BUFx4 cell driving the clock port, from
-``make clock-tree`` in run release-1.0. The Liberty models carry the same
-clock paths inside their arcs, from an ideal edge at the block's pin, so the
-chip's own driver adds its delay on top. The sign-off command's own extraction and delay calculation give ``clk``
-196 ps at SS, 146 ps at TT and 120 ps at FF. The chip should balance its tree
-with the Liberty models in its own timing, not with either table. ``clk`` and ``pclk`` are
+``make clock-tree`` on the final layout of release 1.1. The Liberty models
+carry the same clock paths inside their arcs, from an ideal edge at the
+block's pin, so the chip's own driver adds its delay on top. The flow's own
+timer gives ``clk`` 201.8 ps at SS and 124.2 ps at FF. The chip should
+balance its tree with the Liberty models in its own timing, not with either
+figure; the chip-level trial shows how (see `Arrangement in the chip`_).
+``clk`` and ``pclk`` are
 asynchronous in mode ``func``. Every crossing between them inside the block is
 bounded by one ``clk`` period and has no hold check. In mode ``shift`` both
 ports take the tester's scan clock at 100 MHz, in phase.
@@ -198,6 +211,43 @@ neighbour must not launch or capture earlier than the clock edge at the block.
 Inputs were timed with the driving strength of a BUFx2 cell and outputs with a
 load of 3 fF (10 fF for the alarms). The committed SDC files give the same
 figures in the block's own terms.
+
+The SDC files count each budget from a clock pin named by ``-reference_pin``,
+as the block's own constraints do, so that one file serves every corner.
+Written out as numbers, the clock insertion delay would differ from timer to
+timer by more than the stream inputs' hold margin: the flow's timer reads
+``clk`` at 201.8 ps at SS, the project's own clock-tree check 218.0 ps with a
+BUFx4 on the pin. The block's own constraints take the register nearest the
+registers' mean arrival, whose name synthesis makes up and whose ``$`` a
+chip's tools must escape. The hand-off SDC counts instead from buffers that
+the flow's final stage names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - used in
+     - chosen as
+   * - ``clk_reference/Y``, ``pclk_reference/Y``
+     - ``func``
+     - the buffer of the tree whose early and late arrival lie nearest those
+       of the constraints' register at SS and FF
+   * - ``clk_shift_reference/Y``, ``pclk_shift_reference/Y``
+     - ``shift``
+     - the same, among the buffers ahead of every clock gate
+
+Shift holds every clock gate's test enable at 1, and the open timer then
+passes no rising edge through the gate, so a budget on a pin behind a gate
+would be void there. The choice is made with the open timer, one corner a
+session, on the extraction of the routed layout. ``make check-views`` times
+the final netlist and extraction with each hand-off SDC and with the block's
+own constraints at SS and FF and holds every port's slack within 2 ps, and
+within 3 ps for the ports of a shift reference. No buffer matches the
+constraints' register closer than about 1.6 ps in early and late arrival
+alike, because its clock path holds another mix of cells and wire under the
+5% derate. The worst differences were 1.63 ps (setup at SS) in ``func`` and
+1.93 ps (hold at FF) in ``shift`` (``make check-views`` on the final layout of
+release 1.1).
 
 Resets
 ------
@@ -273,17 +323,152 @@ length: chains 2, 5 and 7 pass it true, the others inverted
 
 A chain that passes from the ``clk`` tree to the ``pclk`` tree or back has a
 lockup latch (``scan_lockup_*``) there, so chains 3 to 6 hold two each.
-``scan_en`` has its own buffer tree, and mode ``func`` needs it held at 0.
+
+``scan_en`` has its own buffer tree: a root buffer at the port drives six
+BUFx12f trunks, 42 branch buffers and 333 leaf buffers, which reach the
+10,555 scan flops and the 82 clock gates' test enables, 32 to a leaf. Mode
+``func`` needs it held at 0. Both modes hold it constant, so neither times
+it, and ``make scan-enable`` times the tree in ``shift`` with ``scan_en``
+released, under its outside budget of 3.0 ns from the mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup slack
+     - hold slack
+     - worst slew on the tree
+   * - SS
+     - +6,468 ps (a clock gate's test enable, 3,502 ps after the edge)
+     - +125 ps
+     - 173 ps (limit 320 ps)
+   * - TT
+     - +6,592 ps
+     - +104 ps
+     - 152 ps
+   * - FF
+     - +6,668 ps
+     - +75 ps
+     - 150 ps
+
+Both edges are timed, so the change from shift to capture and back each
+reach every scan enable within the shift period, and the tree keeps the
+slew, load and fanout limits. The Liberty models carry the same path as
+setup and hold arcs of ``scan_en``.
+
+Arrangement in the chip
+-----------------------
+
+The chip-level trial (``make trial``, ``runs/trial-01.rst``) builds one column
+of four of the chip's 16 instances with their neighbours, routes it with the
+committed LEF and times it with the committed Liberty models. It stands for
+the arrangement below.
+
+The instances stand in orientation N in one column at the same x, their
+origins 129.6 um apart. The bump grid repeats every 43.2 um for each rail,
+so an instance lands on its bumps only where its origin moves by a multiple
+of 43.2 um in either direction, and 129.6 um is the smallest such multiple
+above the die's 115.83 um. It leaves channels of 13.77 um for the north
+edge's APB, alarm, clock and reset wires and the next instance's scan wires,
+which routed without a violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - neighbour
+     - place
+     - clock
+   * - crest-factor reduction, driving ``s_axis_*``
+     - a register for each pin against the west edge, in the row of its pin
+     - with the block's registers or later
+   * - DAC interface, taking ``m_axis_*``
+     - a register for each pin against the east edge, in the row of its pin
+     - may be earlier than the block's registers
+   * - radio controller, taking the alarms
+     - its alarm registers in the channel north of the instance, beside the
+       alarm pins
+     - may be earlier
+   * - APB master
+     - one bus for the column, a select for each instance, and a buffer of
+       its own beside each APB input pin of each instance
+     - with the block's registers or later on the inputs
+
+The scan chains run through the instances in order, ``scan_out[c]`` of one
+instance to ``scan_in[c]`` of the next, and ``scan_en`` reaches each instance
+through a buffer of its own. A neighbour that launches into the block must
+not launch before the block's registers see the edge, which is one insertion
+delay (see `Clocks`_) after the block's clock pin. In the trial the tree
+builder gave the launching banks about 0.7 of the latency that it was asked
+for, and three delay buffers on each of their clock nets took them to
+207 ps at SS and 131 ps at FF after the instances' ``clk`` pins; the
+capturing banks stand 36 ps and 23 ps after them. Pads on the chip's Pad
+layer, 24 um across on the bump grid, join each instance's M9 supply pins by
+V9 arrays, and the trial's check found all 108 supply ports of the four
+instances joined.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget outside the block
+     - outside delay used at SS, FF
+     - outside minimum at SS, FF
+   * - stream in
+     - 311 ps
+     - 162.2 ps, 95.7 ps
+     - +29.2 ps, +7.3 ps
+   * - stream out
+     - 356 ps
+     - 186.4 ps, 119.6 ps
+     - +65.4 ps, +46.9 ps
+   * - alarms
+     - 444 ps
+     - 137.4 ps, 96.3 ps
+     - +82.8 ps, +58.3 ps
+   * - APB in
+     - 2.0 ns
+     - 830.6 ps, 456.4 ps
+     - +127.3 ps, +64.7 ps
+   * - APB out
+     - 2.0 ns
+     - 634.2 ps, 378.0 ps
+     - +208.2 ps, +122.7 ps
+   * - scan in, out and ``scan_en`` in shift
+     - 3.0 ns
+     - 833.8 ps, 908.2 ps at most
+     - +24.5 ps at least
+
+The outside delay is counted from the clock edge at the block's registers, as
+the budgets are. With the real neighbour and tree, the stream inputs' hold
+slack is +85.2 ps at SS and +24.5 ps at FF, where the block alone, with an
+outside minimum of 0, has a few picoseconds (see `Open items`_). The top
+timed with each instance flat, from its final netlist and extraction, agreed
+with the Liberty-based timing within 2.9 ps at SS and 2.3 ps at FF on every
+port (``make trial-flat``). That needs a timer that joins each instance's
+extraction to the top's at the instance pins: the open timer, given the
+extractions read under each instance's path, left those nets partly
+unannotated and was up to 100 ps off. The figures come from ``make trial``
+and ``make trial-flat`` on commit cf4a00c.
 
 Routing and keep-outs
 ---------------------
 
 Signals route on M1 to M7, and the block's supply grid uses M8 and M9. The
 LEF obstructs M1 to M9 over the whole die, so the chip routes no wire over
-the block. Pins are at the die's edge, so the
-neighbours' wires meet them from outside the outline. No halo is needed for
-the block's own rules, since the core stands 1.08 um inside the die and no
-cell or macro lies in that margin.
+the block. Every signal pin touches the die's edge, on M4 on the west and
+east edges and on M5 on the north and south edges, and lies under the
+obstruction of its own layer, as the router's abstract writes it. A router
+must therefore reach a pin on its own layer from outside the outline, and
+accept a pin that an obstruction of its layer covers. The chip-level trial's
+router does so for every pin of four instances with no violation. The same
+router, given a LEF with each pin's obstruction cut back by the layer's
+spacing, placed via landings on the neighbouring layers inside the openings
+and ended with 3,833 violations against the obstructions, so the committed
+LEF keeps the pins covered. A router that treats a covered pin as blocked
+needs the obstruction of the pin's layer cut back around each pin by its
+spacing, out to the edge, and must keep its via landings outside the die. No
+halo is needed for the block's own rules, since the core stands 1.08 um
+inside the die and no cell or macro lies in that margin.
 
 Power
 -----
@@ -328,23 +513,26 @@ target.
   layout, and their timing, power and pin drop must be confirmed with real
   views.
 - The DRC deck of the sign-off judges a sample of the die's 216 windows of
-  9.65 um in each run. Across the recorded runs and fourteen further draws,
-  186 windows have been judged and passed (``runs/drc-01.rst``), and
-  30, 20 of them mostly over the memories, have never been judged.
-- The hold slack at FF is 5.4 ps (``s_axis_tdata`` into the lanes' input
-  registers), and chip-level timing of a block has been seen to read hold a
-  few picoseconds worse than the block alone. The chip should time the stream
-  inputs flat or with the Liberty models and its own clock tree before
-  sign-off.
-- ``scan_en`` is a constant in both modes, so its buffer tree to the scan
-  flops and the change between shift and capture are not timed. The shift
-  clock of 10 ns leaves a wide margin, but no report shows it.
+  9.65 um in each run. The windows judged on the layout of release 1.0
+  (186 of 216) do not carry over to this layout, and ``runs/release-1.1.rst``
+  gives those judged on it.
+- The block alone has a few picoseconds of hold slack at FF on ``s_axis_tdata`` into
+  the lanes' input registers, with an outside minimum of 0. In the trial, with
+  the neighbour clocked as above, it was +24.5 ps; a chip that clocks the
+  crest-factor reduction registers earlier than the block's must time the
+  stream inputs with its own tree.
+- In ``shift`` the hand-off SDC counts from buffers ahead of the clock gates,
+  up to 1.9 ps from the register that the block's own constraints count
+  from, and in ``func`` the reference buffers stand up to 1.6 ps from it, so
+  the hand-off budgets agree with the block's own within 2 ps, not 1 ps.
+- Flat timing of a chip with the block's netlist needs a timer that joins
+  the block's extraction to the chip's at the block's pins; the open timer
+  did not (see `Arrangement in the chip`_).
 - One mutant of the testbench's mutant check survives (the APB error flag
   cleared while no access is in progress), which differs from the design
   only when a master abandons an access. The testbench's README gives the
   reason.
-- No chip-level route to the LEF's pins and no timing of 16 instances
-  together were tried. The LEF obstructs every layer over the whole die,
-  pins included, as the router's abstract writes them.
-- Liberty models exist for mode ``func`` at SS and FF only. Shift timing and
-  TT are covered by the committed SDC and the netlist with its SPEF.
+- The trial placed one column of four instances, not the chip's 16, and did
+  not analyse the top's own supply drop or run any rule check beyond the
+  router's own. The Liberty models exist at SS and FF only; TT is covered by
+  the committed SDC and the netlist with its SPEF.

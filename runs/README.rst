@@ -128,6 +128,15 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - 0
      - 0
      - 60.2% (8,859 um2)
+   * - ``trial-01``
+     - cf4a00c
+     - chip-level trial of four instances from the views of release 1.1
+     - +238.8 ps (top)
+     - 0
+     - +14.5 ps (top, shift)
+     - 0
+     - 0
+     -
 
 The flow's own figures for each stage are printed by ``flow/reports.tcl``
 into the stage logs under ``build/flow/`` (lines that begin with the stage's
