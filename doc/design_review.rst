@@ -2,10 +2,12 @@ Caisson-TXPM design review
 ==========================
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second time later on the same terms. Each
-finding below was shown with a failing case, and the plan was corrected for
-it. The last column names the testbench run (``+test=NAME``) or the flow run
-that covers it.
+requirements and the plan, and a second time later on the same terms. The
+plan for release 1.1, which proves the hand-off views in a chip-level trial,
+was reviewed by reading the views, constraints and integration notes of
+release 1.0 (V1 to V5). Each finding below was shown with a failing case, and
+the plan was corrected for it. The last column names the testbench run
+(``+test=NAME``), the check or the flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +124,48 @@ that covers it.
      - block c uses the mean of blocks up to c - 2, counting starts only in
        blocks from 65 on, and the block index travels with the samples
      - ``histogram``, ``rate``
+   * - V1
+     - the ``func`` models time ``scan_in`` and ``scan_out`` but hold
+       ``scan_en`` at 0, so no model has an arc for it, and a view check
+       against flat timing with the same constant passes with the arc missing
+     - medium
+     - the models are written with ``scan_en`` free, and the view check fails
+       when a signal pin of the LEF has no arc
+     - ``make check-views`` and its case (``views_lib_no_scan_en.py``)
+   * - V2
+     - the block's final netlist and extraction are built by ``make signoff``
+       and not committed, and CI stops at placement, so a flat trial in CI
+       would fail or be skipped
+     - medium
+     - the trial in CI reads the committed views alone; the flat comparison
+       runs in ``make signoff`` after the views and fails when a file is
+       missing
+     - ``make trial`` in CI, ``make trial-flat`` in ``make signoff``
+   * - V3
+     - an instance stacked at a pitch that only leaves room for the wires
+       (say 121 um) lands off the bumps for which its grid and drop were
+       judged
+     - medium
+     - the pitch is the smallest multiple of 43.2 um with room for the wires,
+       129.6 um, and the trial places Pad bumps with V9 on each instance's M9
+       pins and checks every one
+     - ``make trial`` (``runs/trial-01.rst``)
+   * - V4
+     - every pin of the release 1.0 LEF lies under an obstruction of its own
+       layer, so a bad input that buries one pin differs from nothing, and a
+       cut-back LEF could leave the block's own wires uncovered unseen
+     - medium
+     - the trial's failing case moves a pin off the edge; the view check
+       holds every routed shape under an obstruction with spacing
+     - ``make trial-case``, ``make check-views`` and its case
+       (``views_lef_uncovered_wire.py``)
+   * - V5
+     - one SDC serves every corner, and the flow's timer and the sign-off's
+       differ in ``clk`` insertion by more than the 5.4 ps stream-input hold
+       margin, so written-out insertion delays would move the budgets
+     - medium
+     - the budgets stay on ``-reference_pin``, on buffers that the flow
+       names, and the view check compares each port's slack with the
+       block's own constraints
+     - ``make check-views`` (SDC parts) and its case
+       (``views_sdc_far_reference.py``)
