@@ -132,7 +132,7 @@ Bumps of one rail are then 43.2 um apart in both directions, and 30.5 um from
 the nearest bump of the other rail. Each 24 um pad lands on the M9 straps of
 its net beneath it, so 12 VDD and 15 VSS bumps fall on the die. With those
 bumps as sources, the static drop on the sustained workload was 0.69% on VDD
-and 0.75% on VSS in run release-1.0, against 2% for each rail. A chip whose
+and 0.75% on VSS in run release-1.1, against 2% for each rail. A chip whose
 bumps stand elsewhere must repeat the analysis, and the block's drop adds to
 the chip's own.
 
@@ -319,7 +319,7 @@ from ``scan_in[n]`` to ``scan_out[n]`` on the south edge and shifts with
 The chains hold 10,555 flops in all. The scan flops of the kit have only an
 inverted output, so a chain passes a bit inverted or true depending on its
 length: chains 2, 5 and 7 pass it true, the others inverted
-(``make scan-shift``, run release-1.0).
+(``make scan-shift``, run release-1.1).
 
 A chain that passes from the ``clk`` tree to the ``pclk`` tree or back has a
 lockup latch (``scan_lockup_*``) there, so chains 3 to 6 hold two each.

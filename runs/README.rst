@@ -128,6 +128,15 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - 0
      - 0
      - 60.2% (8,859 um2)
+   * - ``release-1.1``
+     - 0986b07
+     - release sign-off from a fresh clone, views, trial and power tables
+     - +30.4 ps
+     - 0
+     - +5.4 ps
+     - 0
+     - 0
+     - 59.7% (8,875 um2)
    * - ``trial-01``
      - cf4a00c
      - chip-level trial of four instances from the views of release 1.1
