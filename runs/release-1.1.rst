@@ -138,10 +138,17 @@ DRC windows
 
 The DRC deck judged 44 of the die's 216 windows, the same sample as every
 run without a seed. The windows judged on the layout of release 1.0
-(``runs/drc-01.rst``) do not carry over to the new layout. Draws with
-``--only drc --seed 1`` and ``--seed 2`` on the same build both passed, so
-104 of the 216 windows have been judged and passed on this layout, and 112
-have not.
+(``runs/drc-01.rst``) do not carry over to the new layout. Six draws with
+``--only drc --seed 1`` to ``--seed 6`` on the same build all passed, so 156
+of the 216 windows have been judged and passed on this layout, and these 60
+have not (column.row, as ``make drc-windows`` lists them):
+
+.. code-block:: text
+
+   0.8 1.3 1.10 1.11 2.0 2.2 2.3 2.5 2.6 2.9 2.11 3.0 3.1 3.2 3.5 3.9 3.10 3.11
+   4.1 4.8 5.0 5.1 5.2 5.5 5.11 6.0 6.1 6.5 6.10 6.11 7.2 7.9 7.10 7.11 8.0 8.3
+   8.11 9.0 9.1 9.2 9.9 10.2 10.3 10.11 11.0 11.6 11.11 12.3 12.7 12.8 12.9
+   12.10 12.11 13.7 13.10 13.11 14.9 14.10 16.7 17.0
 
 Views and trial
 ---------------
