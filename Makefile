@@ -15,7 +15,8 @@ MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64
 VIEWS := $(foreach macro,$(MACROS),$(FLOW_DIR)/views/$(macro)_ss.lib $(FLOW_DIR)/views/$(macro)_ff.lib)
 STAMPS := $(FLOW_DIR)/stamps
 
-.PHONY: synth floorplan place cts route gds final image signoff ci-flow flow-check check-floorplan check-floorplan-case FORCE
+.PHONY: synth floorplan place cts route gds final image signoff ci-flow flow-check check-floorplan check-floorplan-case \
+  check-floorplan-lockup-case check-floorplan-first-stage-case check-floorplan-final FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -27,7 +28,7 @@ route: $(FLOW_DIR)/5_2_route.odb
 gds: $(FLOW_DIR)/6_final.gds
 final: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
 image: $(FLOW_DIR)/layout_doc.png
-ci-flow: flow-check check-floorplan check-floorplan-case
+ci-flow: flow-check check-floorplan check-floorplan-case check-floorplan-lockup-case check-floorplan-first-stage-case
 
 # content stamps
 # a stamp is rewritten only when the hash of its inputs changes, so a stage
@@ -188,18 +189,50 @@ flow-check: $(FLOW_DIR)/3_2_scan_stitch.odb
 	  grep '^check:' $(FLOW_DIR)/checks.log; exit $$status
 
 CHECK_DEF ?= $(FLOW_DIR)/3_2_scan_stitch.def
-check_floorplan = CHECK_DEF=$(CHECK_DEF) CHECK_EDIT=$(1) $(OPENROAD) -exit scripts/check_floorplan.tcl
+CHECK_STAGE ?= floorplan
+CHECK_LOG_DIR ?= $(FLOW_DIR)
+check_floorplan = CHECK_DEF=$(or $(2),$(CHECK_DEF)) CHECK_STAGE=$(or $(3),$(CHECK_STAGE)) CHECK_EDIT=$(1) \
+  $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(CHECK_DEF)
-	@$(call check_floorplan,) > $(FLOW_DIR)/check_floorplan.log 2>&1; status=$$?; \
-	  grep '^check_floorplan:' $(FLOW_DIR)/check_floorplan.log || tail -20 $(FLOW_DIR)/check_floorplan.log; exit $$status
+	@mkdir -p $(CHECK_LOG_DIR)
+	@$(call check_floorplan,) > $(CHECK_LOG_DIR)/check_floorplan.log 2>&1; status=$$?; \
+	  grep '^check_floorplan:' $(CHECK_LOG_DIR)/check_floorplan.log || tail -20 $(CHECK_LOG_DIR)/check_floorplan.log; exit $$status
 
 # the case moves one stream pin to the wrong edge, and the check must fail on it
 check-floorplan-case: $(CHECK_DEF)
-	@if $(call check_floorplan,tests/cases/floorplan_pin_wrong_edge.tcl) > $(FLOW_DIR)/check_case.log 2>&1; then \
+	@mkdir -p $(CHECK_LOG_DIR)
+	@if $(call check_floorplan,tests/cases/floorplan_pin_wrong_edge.tcl) > $(CHECK_LOG_DIR)/check_case.log 2>&1; then \
 	  echo "check-floorplan-case: the check passed a pin on the wrong edge"; exit 1; fi
-	@grep -q 'FAIL.*m_axis_tvalid on west' $(FLOW_DIR)/check_case.log || { tail -20 $(FLOW_DIR)/check_case.log; exit 1; }
+	@grep -q 'FAIL.*m_axis_tvalid on west' $(CHECK_LOG_DIR)/check_case.log || { tail -20 $(CHECK_LOG_DIR)/check_case.log; exit 1; }
 	@echo "check-floorplan-case: fails as it must"
+
+# the chain cases must fail on their planted fault and on no other check
+check-floorplan-lockup-case: $(CHECK_DEF)
+	@mkdir -p $(CHECK_LOG_DIR)
+	@if $(call check_floorplan,tests/cases/floorplan_lockup_removed.tcl) > $(CHECK_LOG_DIR)/check_lockup_case.log 2>&1; then \
+	  echo "$@: the check passed a chain without its lockup latch"; exit 1; fi
+	@grep -q 'FAIL.*chain [0-7]: no lockup latch between' $(CHECK_LOG_DIR)/check_lockup_case.log \
+	  && grep -q '^check_floorplan: 1 failed' $(CHECK_LOG_DIR)/check_lockup_case.log \
+	  || { grep '^check_floorplan: FAIL' $(CHECK_LOG_DIR)/check_lockup_case.log || tail -20 $(CHECK_LOG_DIR)/check_lockup_case.log; exit 1; }
+	@echo "$@: fails as it must"
+
+check-floorplan-first-stage-case: $(CHECK_DEF)
+	@mkdir -p $(CHECK_LOG_DIR)
+	@if $(call check_floorplan,tests/cases/floorplan_chain_ends_on_first_stage.tcl) > $(CHECK_LOG_DIR)/check_first_stage_case.log 2>&1; then \
+	  echo "$@: the check passed a chain that ends on a first stage"; exit 1; fi
+	@grep -q 'FAIL.*chain [0-7] ends on the first stage' $(CHECK_LOG_DIR)/check_first_stage_case.log \
+	  && grep -q '^check_floorplan: 1 failed' $(CHECK_LOG_DIR)/check_first_stage_case.log \
+	  || { grep '^check_floorplan: FAIL' $(CHECK_LOG_DIR)/check_first_stage_case.log || tail -20 $(CHECK_LOG_DIR)/check_first_stage_case.log; exit 1; }
+	@echo "$@: fails as it must"
+
+# the same checks on the final layout, where the chain order is the one that
+# shifts; the script names what it leaves out at this stage
+check-floorplan-final: $(FLOW_DIR)/6_final.def
+	@mkdir -p $(CHECK_LOG_DIR)
+	@$(call check_floorplan,,$<,final) > $(CHECK_LOG_DIR)/check_floorplan_final.log 2>&1; status=$$?; \
+	  grep '^check_floorplan:' $(CHECK_LOG_DIR)/check_floorplan_final.log || tail -20 $(CHECK_LOG_DIR)/check_floorplan_final.log; \
+	  if [ $$status -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; fi; exit $$status
 
 # simulation
 # the model's self-test and the testbench runs, outside the sign-off command
@@ -243,6 +276,7 @@ drc-windows:
 # hand-off views, closure and power reports
 -include scripts/views.mk
 -include scripts/closure.mk
+-include scripts/hold_census.mk
 -include scripts/power.mk
 -include trial/trial.mk
 

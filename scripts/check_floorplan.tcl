@@ -1,5 +1,6 @@
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF naming a placed
-# DEF and CHECK_EDIT, if set, a script that changes the design before the checks
+# DEF, CHECK_STAGE floorplan (the default) or final, and CHECK_EDIT, if set, a
+# script that changes the design before the checks
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -10,12 +11,151 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64} {
 }
 read_def $::env(CHECK_DEF)
 source flow/settings.tcl
-if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
-    source $::env(CHECK_EDIT)
+
+set stage floorplan
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne ""} {
+    set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {floorplan final}} {
+    puts "check_floorplan: FAIL  unknown stage $stage, expected floorplan or final"
+    exit 1
 }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# netlist tracing
+# the edit scripts of the failing cases use these procs too
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc source_of {net {through_gates 1}} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [list port [[lindex $ports 0] getName]]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {$through_gates && [string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return [list inst $inst]
+        }
+    }
+    return {none {}}
+}
+
+set clock_ports [dict create]
+proc clock_port {inst} {
+    set name [$inst getName]
+    if {![dict exists $::clock_ports $name]} {
+        set port none
+        set pin [$inst findITerm CLK]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            lassign [source_of [$pin getNet]] kind from
+            if {$kind eq "port"} {
+                set port $from
+            }
+        }
+        dict set ::clock_ports $name $port
+    }
+    return [dict get $::clock_ports $name]
+}
+
+# a synchronizer's first stage takes its D from a flop of the other clock or
+# from an asynchronous reset port; the proc names that source
+proc first_stage_source {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    lassign [source_of $net 0] kind from
+    if {$kind eq "port" && $from in {rst_n presetn}} {
+        return "port $from"
+    }
+    if {$kind eq "inst" && [$from findITerm SI] ne "NULL" && [clock_port $from] ne [clock_port $inst]} {
+        return "[$from getName] on [clock_port $from]"
+    }
+    return ""
+}
+
+# scan path loads
+# repair after placement puts buffers, hold buffers and inverter pairs on
+# scan paths, and the trace passes through all three
+proc loads_of {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            set next [[$inst findITerm Y] getNet]
+            if {$next ne "NULL"} {
+                lappend found {*}[loads_of $next]
+            }
+        } else {
+            lappend found [list pin $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lappend found [list port $bterm]
+    }
+    return $found
+}
+
+# a chain as a list of {flop inst} and {latch inst} from scan_in to scan_out,
+# with a fault if the trace forks or ends early
+proc trace_chain {chain} {
+    set net [[$::block findBTerm "scan_in\[$chain\]"] getNet]
+    set elements {}
+    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+        set next {}
+        foreach entry [loads_of $net] {
+            lassign $entry kind load
+            if {$kind eq "port"} {
+                if {[$load getName] eq "scan_out\[$chain\]"} {
+                    return [list $elements ""]
+                }
+                continue
+            }
+            set inst [$load getInst]
+            set pin [[$load getMTerm] getName]
+            if {$pin eq "SI"} {
+                lappend next [list flop $inst QN]
+            } elseif {$pin eq "D" && [string match DLL* [[$inst getMaster] getName]]} {
+                lappend next [list latch $inst Q]
+            }
+        }
+        if {[llength $next] > 1} {
+            set from [expr {[llength $elements] ? [[lindex $elements end 1] getName] : "scan_in\[$chain\]"}]
+            return [list $elements "chain $chain forks after $from"]
+        }
+        if {![llength $next]} break
+        lassign [lindex $next 0] kind inst pin
+        lappend elements [list $kind $inst]
+        set net [[$inst findITerm $pin] getNet]
+    }
+    return [list $elements "chain $chain does not reach scan_out\[$chain\]"]
+}
+
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+    source $::env(CHECK_EDIT)
+    set clock_ports [dict create]
+}
+
+puts "check_floorplan: stage $stage, [file tail $::env(CHECK_DEF)]"
 set failures 0
 proc check {passed text} {
     if {$passed} {
@@ -57,13 +197,19 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {![string match TAPCELL* [$master getName]] && ![$inst isPhysicalOnly]} {
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] && ![$inst isPhysicalOnly]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-check [expr {abs($utilization - 56.0) <= 1.0}] [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+set figures [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
     $utilization $cell_area $macro_area $core_area]
+if {$stage eq "floorplan"} {
+    check [expr {abs($utilization - 56.0) <= 1.0}] $figures
+} else {
+    puts "check_floorplan: skip  $figures, since the bar is the floorplan's 56%\
+        and the tree, repair and hold buffers add cells after it"
+}
 
 # pin sides
 proc edge_of {bterm} {
@@ -182,7 +328,13 @@ foreach inst $macros {
             set channel 1
         }
     }
-    check $channel "$name has a keep-out over its pin channel"
+    # placement blockages serve placement alone, so a final layout without any
+    # is not judged on them
+    if {$stage eq "final" && ![llength [$block getBlockages]]} {
+        puts "check_floorplan: skip  $name keep-out, since the final layout holds no placement blockages"
+    } else {
+        check $channel "$name has a keep-out over its pin channel"
+    }
 
     if {[regexp {lane\D{0,3}(\d+)} $name -> lane]} {
         set south [expr {abs([$box yMin] - [$core yMin]) <= 0.1 * $dbu}]
@@ -191,64 +343,29 @@ foreach inst $macros {
 }
 
 # scan chains
-proc loads_of {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-            set next [[$inst findITerm Y] getNet]
-            if {$next ne "NULL"} {
-                lappend found {*}[loads_of $next]
-            }
-        } else {
-            lappend found [list pin $iterm]
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        lappend found [list port $bterm]
-    }
-    return $found
-}
-
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] ne "NULL"} {
         dict set scan_flops [$inst getName] 0
     }
 }
+set chains {}
 set lengths {}
 set broken {}
 for {set chain 0} {$chain < 8} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    lassign [trace_chain $chain] elements fault
+    if {$fault ne ""} {
+        lappend broken $fault
+    }
     set length 0
-    set ended 0
-    for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
-        set next NULL
-        foreach entry [loads_of $net] {
-            lassign $entry kind load
-            if {$kind eq "port"} {
-                if {[$load getName] eq "scan_out\[$chain\]"} {
-                    set ended 1
-                }
-            } else {
-                set inst [$load getInst]
-                set pin [[$load getMTerm] getName]
-                if {$pin eq "SI"} {
-                    dict incr scan_flops [$inst getName]
-                    incr length
-                    set next [[$inst findITerm QN] getNet]
-                } elseif {$pin eq "D" && [string match DLL* [[$inst getMaster] getName]]} {
-                    set next [[$inst findITerm Q] getNet]
-                }
-            }
+    foreach element $elements {
+        lassign $element kind inst
+        if {$kind eq "flop"} {
+            dict incr scan_flops [$inst getName]
+            incr length
         }
-        if {$ended} break
-        set net $next
     }
-    if {!$ended} {
-        lappend broken "chain $chain does not reach scan_out\[$chain\]"
-    }
+    lappend chains $elements
     lappend lengths $length
 }
 set unchained [llength [dict keys [dict filter $scan_flops value 0]]]
@@ -258,6 +375,74 @@ check [expr {$unchained == 0 && $twice == 0 && [dict size $scan_flops] > 0}] \
     "[dict size $scan_flops] scan flops, $unchained off every chain, $twice on more than one"
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 check [expr {$spread <= 4}] "chain lengths $lengths"
+
+# chain ends
+# a chain that does not reach its scan_out has no known end, and fails here too
+set first_stages 0
+dict for {name count} $scan_flops {
+    if {[first_stage_source [$block findInst $name]] ne ""} {
+        incr first_stages
+    }
+}
+set bad_ends {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set flops [lsearch -all -inline -index 0 [lindex $chains $chain] flop]
+    if {[lsearch -glob $broken "chain $chain *"] >= 0 || ![llength $flops]} {
+        lappend bad_ends "chain $chain has no known last flop"
+        continue
+    }
+    set last [lindex $flops end 1]
+    set source [first_stage_source $last]
+    if {$source ne ""} {
+        lappend bad_ends "chain $chain ends on the first stage [$last getName], whose D comes from $source"
+    }
+}
+check [expr {![llength $bad_ends]}] "no chain ends on a synchronizer's first stage ($first_stages first stages)\
+    [join $bad_ends {; }]"
+
+# lockup latches
+# every change of clock tree needs a latch on the clock of the launching flop
+set unlocked {}
+set latch_counts {}
+set change_counts {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set latches 0
+    set changes 0
+    set previous ""
+    set between {}
+    foreach element [lindex $chains $chain] {
+        lassign $element kind inst
+        if {$kind eq "latch"} {
+            incr latches
+            lappend between $inst
+            continue
+        }
+        set clock [clock_port $inst]
+        if {$clock eq "none"} {
+            lappend unlocked "chain $chain: the clock of [$inst getName] reaches no port"
+        }
+        if {$previous ne "" && [clock_port $previous] ne $clock} {
+            incr changes
+            set launch [clock_port $previous]
+            set pair "[$previous getName] ($launch) and [$inst getName] ($clock)"
+            if {![llength $between]} {
+                lappend unlocked "chain $chain: no lockup latch between $pair"
+            } elseif {$launch ni [lmap latch $between {clock_port $latch}]} {
+                lappend unlocked "chain $chain: the latch between $pair is clocked from\
+                    [join [lmap latch $between {clock_port $latch}] {, }], not $launch"
+            }
+        }
+        set previous $inst
+        set between {}
+    }
+    if {[lsearch -glob $broken "chain $chain *"] >= 0} {
+        lappend unlocked "chain $chain is judged only up to its break"
+    }
+    lappend latch_counts $latches
+    lappend change_counts $changes
+}
+check [expr {![llength $unlocked]}] "a lockup latch at every change of clock tree, latches by chain $latch_counts,\
+    changes $change_counts [join $unlocked {; }]"
 
 # supply layers
 set supply_layers {}
