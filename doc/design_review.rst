@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time later on the same terms. The
 plan for release 1.1, which proves the hand-off views in a chip-level trial,
 was reviewed by reading the views, constraints and integration notes of
-release 1.0 (V1 to V5). Each finding below was shown with a failing case, and
+release 1.0 (V1 to V5). The plan for release 1.2, which takes back the hold
+cells, was reviewed by reading the closure and release records, the
+constraints and the scan and clock-tree stages of release 1.1 (W1 to W5).
+Each finding below was shown with a failing case, and
 the plan was corrected for it. The last column names the testbench run
 (``+test=NAME``), the check or the flow run that covers it.
 
@@ -169,3 +172,52 @@ the plan was corrected for it. The last column names the testbench run
        block's own constraints
      - ``make check-views`` (SDC parts) and its case
        (``views_sdc_far_reference.py``)
+   * - W1
+     - a scan order changed after the clock tree escapes the chain checks,
+       because the floorplan check and the equivalence read the stitched
+       database and the scan shift simulation takes its chains from the
+       stitch record; the first-stage rule lived only in the stitch script
+     - medium
+     - chains are ordered by gate domain at the stitch; after the tree only
+       flops within one chain change places, and the stage writes the final
+       chain record, which the scan shift simulation reads; the floorplan
+       check traces the chains of the final layout and holds the first-stage
+       rule
+     - ``make check-floorplan-final``, ``make scan-shift`` on
+       ``4_1_cts.chains``, ``check-floorplan-first-stage-case``
+   * - W2
+     - in ``shift`` both clocks share one edge and the ``pclk`` root is
+       delayed to the mean ``clk`` arrival, so a skew rule would drop the
+       lockup latch between the trees, where the skew that matters lies
+       between the chip's two trees
+     - medium
+     - a lockup latch stays at every change between the ``clk`` and
+       ``pclk`` trees; skew decides only between gate domains of one tree
+     - ``make check-floorplan`` and ``check-floorplan-final`` (lockup rule),
+       ``check-floorplan-lockup-case``
+   * - W3
+     - a census by instance name rewards moving a delay into a script or
+       renaming it; 53 APB inputs with about 150 ps each at FF would be
+       about 265 cells counted nowhere
+     - medium
+     - the census counts every delay cell, every buffer added after
+       synthesis that hold alone needs, and every lockup latch, by function
+     - ``make hold-census`` and ``hold-census-case`` (renamed delay cells
+       must be counted)
+   * - W4
+     - the before column taken from the closure record's layout (60,206
+       cells) would differ from release 1.1's (60,208 cells, 8,875.09 um2,
+       other worst hold paths)
+     - low
+     - the census was run first on the release 1.1 build
+     - ``runs/hold-01.rst``
+   * - W5
+     - the memories' 50 ps hold is the same at every corner, while the
+       buffers that make a clock offset are about 1.6 times slower at SS, so
+       an offset sized at FF can break the histogram inputs' setup at SS
+       (+64.9 ps)
+     - medium
+     - the offset is derived for each memory at SS and FF and capped by its
+       input setup slack at SS less the repair's setup margin; some
+       histogram input cells are expected to stay
+     - the clock-tree stage's log, ``runs/hold-01.rst``

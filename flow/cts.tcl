@@ -76,6 +76,7 @@ foreach entry $macro_clocks {
     dict lappend memories [list [$iterm getInst] $name] $iterm
 }
 set count 0
+set memory_buffers {}
 dict for {key iterms} $memories {
     lassign $key inst name
     lassign [center_of [[lindex $iterms 0] getBBox]] x y
@@ -118,6 +119,11 @@ dict for {key iterms} $memories {
         }
     }
     puts [format "cts: %s fed from %s, driven by %s" [$inst getName] [$parent getName] [$driver getName]]
+    foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend memory_buffers $inst [$iterm getInst]
+        }
+    }
     incr count
 }
 
@@ -177,14 +183,366 @@ while {[llength $todo]} {
 }
 puts "cts: scan_en tree of $held buffers held"
 
+# memory clock offset
+# each memory needs about 50 ps of hold at its inputs at every corner, so it
+# is clocked earlier than the flops that write it, from a net higher in its
+# own branch; the move costs the same inputs setup at ss, about 1.6 times
+# what it gives at ff, so it stops where the input setup slack at ss would
+# fall below the repair's setup margin, or where the input hold at ff
+# reaches its target
+proc memory_inputs {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || $name in $::flow(macro_clock_pins)} continue
+        lappend pins [get_pins [$inst getName]/$name]
+    }
+    return $pins
+}
+
+proc worst_pin_slack {pins side} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_$side]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc memory_timing {inst} {
+    set clock_pin [get_pins [$inst getName]/[lindex [lmap iterm [$inst getITerms] {
+        expr {[[$iterm getMTerm] getName] in $::flow(macro_clock_pins) && [$iterm getNet] ne "NULL"
+              ? [[$iterm getMTerm] getName] : [continue]}}] 0]]
+    set inputs [memory_inputs $inst]
+    return [list [clock_arrival $clock_pin ss clk] [clock_arrival $clock_pin ff clk] \
+        [worst_pin_slack $inputs min] [worst_pin_slack $inputs max]]
+}
+
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set buffer_rank [list {*}[lreverse $flow(clock_buffers)] $flow(clock_root_buffer)]
+foreach {inst buffer} $memory_buffers {
+    set input [$buffer findITerm A]
+    lassign [memory_timing $inst] base_ss base_ff base_hold base_setup
+    set cap [expr {$base_setup - $flow(setup_margin)}]
+    set kept [$input getNet]
+    set result [list $base_ss $base_ff $base_hold $base_setup]
+
+    # nets above the feed, up to the gate or the root of the branch
+    set net $kept
+    while {[lindex $result 2] < $flow(memory_hold_target)} {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set trial [memory_timing $inst]
+        if {[lindex $trial 3] < $flow(setup_margin) || [lindex $trial 0] > [lindex $result 0]} {
+            $input disconnect
+            $input connect $kept
+            estimate_parasitics -placement
+            break
+        }
+        set kept $net
+        set result $trial
+    }
+    lassign $result arrival_ss arrival_ff hold setup
+    puts [format "cts: %s clocked %.1f ps earlier at ss and %.1f ps at ff from %s;\
+        input hold at ff %+.1f to %+.1f ps, input setup at ss %+.1f to %+.1f ps, cap %.1f ps" \
+        [$inst getName] [expr {$base_ss - $arrival_ss}] [expr {$base_ff - $arrival_ff}] [$kept getName] \
+        $base_hold $hold $base_setup $setup $cap]
+}
+
+# input delay at the ports
+# an input's hold need, mostly the 150 ps hold uncertainty of pclk, is met
+# once behind its port buffer, ahead of the fan-out, instead of again on
+# every branch; delay cells are added there while the worst hold slack at
+# the buffer's output is short and its setup slack stays above the margin
+proc loads_through_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            lappend found {*}[loads_through_buffers [[$inst findITerm Y] getNet]]
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# ports whose buffer feeds one pin are left to the repair, which can give
+# that pin a smaller cell
+proc port_trunks {} {
+    set trunks {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {$name in {scan_en rst_n presetn}} continue
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+                && [llength [loads_through_buffers [[$inst findITerm Y] getNet]]] > 1} {
+                lappend trunks $name [$inst getName]
+            }
+        }
+    }
+    return $trunks
+}
+
+proc trunk_slack {inst side} {
+    set worst 1e9
+    foreach mode {func shift} {
+        set_mode $mode
+        set slack [get_property [get_pins $inst/Y] slack_$side]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    set_mode func
+    return $worst
+}
+
+set open [dict create {*}[port_trunks]]
+set added [dict create]
+for {set round 0} {$round < $flow(port_delay_limit) && [dict size $open]} {incr round} {
+    dict for {port inst} $open {
+        set hold [trunk_slack $inst min]
+        set setup [trunk_slack $inst max]
+        if {$hold >= $flow(hold_margin) || $setup - $flow(port_delay_setup_cost) < $flow(setup_margin)} {
+            dict unset open $port
+            continue
+        }
+        set buffer [$block findInst $inst]
+        lassign [center_of [$buffer getBBox]] x y
+        insert_buffer -buffer_cell $flow(port_delay_cell) -net [get_nets [[[$buffer findITerm Y] getNet] getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name port_delay -net_name port_delay
+        dict incr added $port
+    }
+    estimate_parasitics -placement
+}
+set cells [tcl::mathop::+ 0 {*}[dict values $added]]
+puts "cts: $cells delay cells behind [dict size $added] input ports"
+dict for {port count} $added {
+    puts [format "cts: %-20s %d delay cells, hold %+.1f ps, setup %+.1f ps" $port $count \
+        [trunk_slack [dict get [port_trunks] $port] min] [trunk_slack [dict get [port_trunks] $port] max]]
+}
+
+# scan order by clock arrival
+# within each run of one clock-gate domain, the flops of a chain are taken
+# leaf by leaf, from the latest clock arrival at ff to the earliest, so that
+# no link captures on a later edge than it launches; a run's last flop stays
+# where it is when it ends a chain or feeds a lockup latch
+
+# the nearest clock gate ahead of a register, or its clock port, and the
+# clock port itself
+proc clock_source {inst through_gates} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [driver_inst $net]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            if {!$through_gates} {
+                return [$driver getName]
+            }
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    error "cts: [$inst getName] has a clock that reaches no port"
+}
+
+proc scan_hold_misses {} {
+    set misses 0
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach pin [get_pins -hierarchical */SI] {
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack < $::flow(hold_margin)} {
+                incr misses
+            }
+        }
+    }
+    set_mode func
+    return $misses
+}
+
+# chains as the stitch made them: each entry is a flop or a lockup latch
+set chains {}
+set heads {}
+for {set chain 0} {$chain < $flow(scan_chains)} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set entries {}
+    while {1} {
+        set next {}
+        foreach iterm [loads_through_buffers $net] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {![llength $entries] && ($pin eq "SI" || $pin eq "D")} {
+                lappend heads [$iterm getNet]
+            }
+            if {$pin eq "SI"} {
+                lappend entries [list flop $inst]
+                set next [[$inst findITerm QN] getNet]
+            } elseif {$pin eq "D" && [string match DLL* [[$inst getMaster] getName]]} {
+                lappend entries [list lockup $inst]
+                set next [[$inst findITerm Q] getNet]
+            }
+        }
+        if {$next eq ""} break
+        set net $next
+    }
+    lappend chains $entries
+}
+set misses_before [scan_hold_misses]
+
+# runs of one domain between the chain's ends and its lockup latches
+set arrival [dict create]
+set new_chains {}
+foreach entries $chains {
+    set order {}
+    set run {}
+    set run_domain ""
+    foreach entry [concat $entries {{end {}}}] {
+        lassign $entry kind inst
+        set domain [expr {$kind eq "flop" ? [clock_source $inst 0] : ""}]
+        if {$kind ne "flop" || $domain ne $run_domain} {
+            if {[llength $run]} {
+                set fixed {}
+                if {$kind ne "flop"} {
+                    set fixed [lindex $run end]
+                    set run [lrange $run 0 end-1]
+                }
+                set leaves [dict create]
+                foreach flop $run {
+                    set clock_pin [get_pins [$flop getName]/CLK]
+                    set leaf [[[$flop findITerm CLK] getNet] getName]
+                    dict lappend leaves $leaf $flop
+                    dict set arrival $flop [clock_arrival $clock_pin ff [clock_source $flop 1]]
+                }
+                set ranked {}
+                dict for {leaf members} $leaves {
+                    set latest [tcl::mathfunc::max {*}[lmap flop $members {dict get $arrival $flop}]]
+                    lappend ranked [list $latest $members]
+                }
+                foreach leaf [lsort -real -decreasing -index 0 $ranked] {
+                    set members [lindex $leaf 1]
+                    set last [expr {[llength $order] ? [lindex $order end] : [lindex $members 0]}]
+                    while {[llength $members]} {
+                        lassign [center_of [$last getBBox]] x y
+                        set best 0
+                        set best_distance {}
+                        set index 0
+                        foreach flop $members {
+                            lassign [center_of [$flop getBBox]] fx fy
+                            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                            if {$best_distance eq "" || $distance < $best_distance} {
+                                set best $index
+                                set best_distance $distance
+                            }
+                            incr index
+                        }
+                        set last [lindex $members $best]
+                        lappend order $last
+                        set members [lreplace $members $best $best]
+                    }
+                }
+                lappend order {*}$fixed
+            }
+            set run {}
+            set run_domain $domain
+        }
+        if {$kind eq "flop"} {
+            lappend run $inst
+        } elseif {$kind eq "lockup"} {
+            lappend order $inst
+        }
+    }
+    lappend new_chains $order
+}
+
+# links made anew
+# a buffer that fed a scan input alone is left without loads and goes
+set spare {}
+set moved 0
+foreach order $new_chains head $heads {
+    set previous $head
+    foreach inst $order {
+        set pin [expr {[string match DLL* [[$inst getMaster] getName]] ? "D" : "SI"}]
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net ne $previous} {
+            set driver [driver_inst $net]
+            if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+                lappend spare $driver
+            }
+            $iterm disconnect
+            $iterm connect $previous
+            incr moved
+        }
+        set previous [[$inst findITerm [expr {$pin eq "D" ? "Q" : "QN"}]] getNet]
+    }
+}
+set removed 0
+while {[llength $spare]} {
+    set spare [lassign $spare buffer]
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+    set driver [driver_inst $input]
+    if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend spare $driver
+    }
+}
+estimate_parasitics -placement
+puts "cts: scan inputs short of hold [expr {$misses_before}] before the new order, [scan_hold_misses] after;\
+    $moved links made anew, $removed buffers left without loads removed"
+
+# chain record of the final order
+set record [open $::env(FLOW_OUTPUT).chains w]
+set chain 0
+foreach order $new_chains {
+    set clock ""
+    foreach inst $order {
+        if {[string match DLL* [[$inst getMaster] getName]]} {
+            puts $record "$chain lockup [$inst getName] $clock"
+        } else {
+            set clock [clock_source $inst 1]
+            puts $record "$chain flop [$inst getName] $clock"
+        }
+    }
+    incr chain
+}
+close $record
+
 # repair
+# the delay cells are freed before setup repair, which ends with a hold
+# pass of its own and would otherwise pad with plain buffers; the apb clock
+# has 150 ps of hold uncertainty, and a register bit that holds its own
+# value through a short loop needs about 120 ps at ff, several cells' worth
+unset_dont_use $flow(hold_cells)
 repair_design
 repair_timing -setup -setup_margin $flow(setup_margin)
-
-# the delay cells are freed for hold repair: the apb clock has 150 ps of
-# hold uncertainty, and a register bit that holds its own value through a
-# short loop needs about 120 ps at FF, several plain buffers' worth
-unset_dont_use $flow(hold_cells)
 repair_timing -hold -hold_margin $flow(hold_margin) -max_buffer_percent $flow(hold_buffer_percent)
 detailed_placement
 check_placement -verbose

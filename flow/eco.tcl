@@ -40,9 +40,9 @@ if {[failing]} {
     # repair
     remove_fillers
     global_route -start_incremental
+    unset_dont_use $flow(hold_cells)
     repair_design
     repair_timing -setup -setup_margin $flow(eco_setup_margin)
-    unset_dont_use $flow(hold_cells)
     repair_timing -hold -hold_margin $flow(eco_hold_margin) -max_buffer_percent $flow(hold_buffer_percent)
 
     # only new, resized and moved cells are legalized

@@ -33,9 +33,9 @@ if {[overflow $output.congestion.rpt]} {
 # repair on routed wires
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_dont_use $flow(hold_cells)
 repair_design
 repair_timing -setup -setup_margin $flow(setup_margin)
-unset_dont_use $flow(hold_cells)
 repair_timing -hold -hold_margin $flow(hold_margin) -max_buffer_percent $flow(hold_buffer_percent)
 detailed_placement
 check_placement -verbose

@@ -89,33 +89,99 @@ foreach flop $flops {
 }
 puts "scan_stitch: [dict size $first_stages] synchronizer first stages"
 
-# chains by location
-# the flops are cut into stretches of equal count from west to east; each
-# chain climbs the west half of its stretch and comes back down the east
-# half, so that both of its ends lie near its ports on the south edge
-set chains $flow(scan_chains)
-set flops [lsort -integer -index 2 $flops]
-set total [llength $flops]
-set orders {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set part [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
-    set half [expr {[llength $part] / 2}]
-    set up [lsort -integer -index 3 [lrange $part 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 3 [lrange $part $half end]]
+# clock-gate domains
+# the nearest clock gate ahead of a flop, or its port when none is, names
+# its domain; flops of one domain hang below one gate, so the tree's
+# clusters can put neighbours of one domain on one leaf
+proc domain_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [[driver_of $net] getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "scan_stitch: [$inst getName] has no clock domain"
+}
 
-    # flops of other clocks form one run at the far end of the climb, so the
-    # chain crosses between clock trees only twice
-    set main_clock clk
+set domains [dict create]
+foreach flop $flops {
+    dict lappend domains [domain_of [lindex $flop 0]] $flop
+}
+puts "scan_stitch: [dict size $domains] clock-gate domains"
+
+# each domain is swept in horizontal strips, east and west in turn, from
+# the corner nearest the end of the domain before it
+proc sweep {part height start_x start_y} {
+    set ys [lmap flop $part {lindex $flop 3}]
+    set xs [lmap flop $part {lindex $flop 2}]
+    set low [tcl::mathfunc::min {*}$ys]
+    set high [tcl::mathfunc::max {*}$ys]
+    set west [tcl::mathfunc::min {*}$xs]
+    set east [tcl::mathfunc::max {*}$xs]
+    set northward [expr {abs($start_y - $low) <= abs($start_y - $high)}]
+    set eastward [expr {abs($start_x - $west) <= abs($start_x - $east)}]
+    set strips [dict create]
+    foreach flop $part {
+        set strip [expr {([lindex $flop 3] - $low) / $height}]
+        if {!$northward} {
+            set strip [expr {($high - [lindex $flop 3]) / $height}]
+        }
+        dict lappend strips $strip $flop
+    }
     set order {}
-    set others {}
-    foreach flop [concat $up $down] {
-        if {[lindex $flop 1] eq $main_clock} {
-            lappend order $flop
+    foreach strip [lsort -integer [dict keys $strips]] {
+        if {$eastward} {
+            lappend order {*}[lsort -integer -index 2 [dict get $strips $strip]]
         } else {
-            lappend others $flop
+            lappend order {*}[lsort -integer -decreasing -index 2 [dict get $strips $strip]]
+        }
+        set eastward [expr {!$eastward}]
+    }
+    return $order
+}
+
+# domains in order of their centre from south to north, with the pclk
+# domains kept together at their common centre, so that a chain changes
+# clock tree as seldom as possible
+set keys {}
+foreach clock {clk pclk} {
+    set members [lmap flop $flops {expr {[lindex $flop 1] eq $clock ? $flop : [continue]}}]
+    set group_y [expr {[tcl::mathop::+ 0 {*}[lmap flop $members {lindex $flop 3}]] / max(1, [llength $members])}]
+    dict for {domain part} $domains {
+        if {[lindex $part 0 1] ne $clock} continue
+        set y [expr {[tcl::mathop::+ {*}[lmap flop $part {lindex $flop 3}]] / [llength $part]}]
+        if {$clock eq "pclk"} {
+            lappend keys [list $domain $group_y $y]
+        } else {
+            lappend keys [list $domain $y 0]
         }
     }
-    set order [linsert $order [llength [lsearch -all -exact -index 1 $up $main_clock]] {*}$others]
+}
+set keys [lsort -real -index 2 $keys]
+set keys [lsort -real -index 1 $keys]
+
+set strip_height [$block micronsToDbu $flow(scan_strip_height)]
+set sequence {}
+set end_x 0
+set end_y 0
+foreach key $keys {
+    set part [sweep [dict get $domains [lindex $key 0]] $strip_height $end_x $end_y]
+    lappend sequence {*}$part
+    lassign [lrange [lindex $part end] 2 3] end_x end_y
+}
+
+# chains of equal length, cut from the sequence
+set chains $flow(scan_chains)
+set total [llength $sequence]
+set orders {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set order [lrange $sequence [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
 
     # never end on a synchronizer's first stage
     for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {

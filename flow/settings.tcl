@@ -48,6 +48,7 @@ set flow(place_density) 0.62
 
 # scan
 set flow(scan_chains) 8
+set flow(scan_strip_height) 10.0
 set flow(scan_twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set flow(lockup_master) DLLx1_ASAP7_75t_L
 set flow(scan_buffer) BUFx4_ASAP7_75t_L
@@ -77,8 +78,21 @@ set flow(clock_delay_stages) 12
 # repair after the tree
 set flow(hold_margin) 5
 set flow(setup_margin) 10
-set flow(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# the two longest delay cells give the most delay for their area and the
+# fewest cells for the pclk paths' 150 ps of hold uncertainty
+set flow(hold_cells) {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set flow(hold_buffer_percent) 30
+
+# the memories' clock pins load about 50 fF, and the estimate of their
+# arrival before routing ran 7 ps early against the extracted layout, so
+# their inputs aim for three times the repair's margin
+set flow(memory_hold_target) 15
+
+# delay behind the input ports, at most a few cells a port, each costing
+# about 70 ps of setup at ss
+set flow(port_delay_cell) HB4xp67_ASAP7_75t_L
+set flow(port_delay_limit) 6
+set flow(port_delay_setup_cost) 70
 
 # global and detailed routing
 set flow(route_adjustment) {M2-M4 0.25 M5 0.10 M6 0.0 M7 0.10}

@@ -3,14 +3,15 @@ include tools/own_checks.mk
 OWN_DIR ?= build/own-checks
 OWN_LAYOUT ?= $(lastword $(sort $(wildcard $(FLOW_DIR)/[3-6]_*.odb)))
 OWN_NETLIST ?= $(basename $(OWN_LAYOUT)).v
-OWN_CHAINS ?= $(FLOW_DIR)/3_2_scan_stitch.chains
+# the chain record of the final order, written by the clock-tree stage
+OWN_CHAINS ?= $(FLOW_DIR)/4_1_cts.chains
 OWN_SYNTH ?= $(FLOW_DIR)/1_synth.v
 OWN_TIMEOUT ?= 900
 
 OWN_CHECKS := scan-shift reset-x reset-x-netlist slvt-share sidechain-depth clock-tree smoother-slack scan-enable \
-  check-views
+  check-views check-floorplan-final hold-census
 OWN_CASES := scan-shift-case reset-x-case macro-enable-case slvt-share-case sidechain-depth-case clock-tree-case smoother-slack-case \
-  scan-enable-case check-views-case
+  scan-enable-case check-views-case hold-census-case
 
 .PHONY: own-checks $(OWN_CHECKS) $(OWN_CASES)
 
