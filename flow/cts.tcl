@@ -539,11 +539,13 @@ close $record
 # the delay cells are freed before setup repair, which ends with a hold
 # pass of its own and would otherwise pad with plain buffers; the apb clock
 # has 150 ps of hold uncertainty, and a register bit that holds its own
-# value through a short loop needs about 120 ps at ff, several cells' worth
+# value through a short loop needs about 120 ps at ff, several cells' worth;
+# ends that meet the margin get no padding, which at global routing took
+# 848 buffers for three ends short of it
 unset_dont_use $flow(hold_cells)
 repair_design
 repair_timing -setup -setup_margin $flow(setup_margin)
-repair_timing -hold -hold_margin $flow(hold_margin) -max_buffer_percent $flow(hold_buffer_percent)
+repair_timing -hold -hold_missed_only -hold_margin $flow(hold_margin) -max_buffer_percent $flow(hold_buffer_percent)
 detailed_placement
 check_placement -verbose
 

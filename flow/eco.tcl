@@ -14,10 +14,13 @@ foreach {layers share} $flow(route_adjustment) {
 read_spef $::env(FLOW_PARASITICS)
 report_stage eco
 
+# hold ends are taken up to the eco margin, because the repairs before
+# routing give no padding beyond their own margin, and the extraction of the
+# sign-off reads a few picoseconds less than the estimates did
 proc failing {} {
     foreach {mode sdc} $::env(FLOW_MODES) {
         set_mode $mode
-        if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+        if {[worst_slack -max] < 0 || [worst_slack -min] < $::flow(eco_hold_margin)} {
             return 1
         }
     }
@@ -43,7 +46,7 @@ if {[failing]} {
     unset_dont_use $flow(hold_cells)
     repair_design
     repair_timing -setup -setup_margin $flow(eco_setup_margin)
-    repair_timing -hold -hold_margin $flow(eco_hold_margin) -max_buffer_percent $flow(hold_buffer_percent)
+    repair_timing -hold -hold_missed_only -hold_margin $flow(eco_hold_margin) -max_buffer_percent $flow(hold_buffer_percent)
 
     # only new, resized and moved cells are legalized
     set held {}

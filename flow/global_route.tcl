@@ -36,7 +36,7 @@ global_route -start_incremental
 unset_dont_use $flow(hold_cells)
 repair_design
 repair_timing -setup -setup_margin $flow(setup_margin)
-repair_timing -hold -hold_margin $flow(hold_margin) -max_buffer_percent $flow(hold_buffer_percent)
+repair_timing -hold -hold_missed_only -hold_margin $flow(hold_margin) -max_buffer_percent $flow(hold_buffer_percent)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $output.congestion.rpt

@@ -109,4 +109,4 @@ foreach vt {L SL} {
 
 # eco
 set flow(eco_setup_margin) 5
-set flow(eco_hold_margin) 3
+set flow(eco_hold_margin) 5
