@@ -273,9 +273,12 @@ release needs no timing from the chip beyond the bound above.
 Scan
 ----
 
-Every flop is on one of eight chains, stitched by location. Each chain runs
-from ``scan_in[n]`` to ``scan_out[n]`` on the south edge and shifts with
-``scan_en`` at 1 and both clock ports on the scan clock at 100 MHz.
+Every flop is on one of eight chains. The chains take the flops by clock-gate
+domain and, within a domain, leaf buffer by leaf buffer from the latest clock
+arrival to the earliest (specification, section "Scan and threshold
+voltage"). Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` on the south
+edge and shifts with ``scan_en`` at 1 and both clock ports on the scan clock at
+100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +288,7 @@ from ``scan_in[n]`` to ``scan_out[n]`` on the south edge and shifts with
      - ``clk`` flops
      - ``pclk`` flops
      - lockup latches
-   * - 0, 1
+   * - 0, 1, 3, 4, 6
      - 1,319 each
      - all
      - 0
@@ -295,34 +298,21 @@ from ``scan_in[n]`` to ``scan_out[n]`` on the south edge and shifts with
      - all
      - 0
      - 0
-   * - 3
-     - 1,319
-     - 1,199
-     - 120
-     - 2
-   * - 4
-     - 1,319
-     - 1,057
-     - 262
-     - 2
    * - 5
      - 1,320
-     - 1,035
-     - 285
-     - 2
-   * - 6
-     - 1,319
-     - 1,218
-     - 101
+     - 552
+     - 768
      - 2
 
 The chains hold 10,555 flops in all. The scan flops of the kit have only an
 inverted output, so a chain passes a bit inverted or true depending on its
 length: chains 2, 5 and 7 pass it true, the others inverted
-(``make scan-shift``, run release-1.1).
+(``make scan-shift``, run release-1.2).
 
 A chain that passes from the ``clk`` tree to the ``pclk`` tree or back has a
-lockup latch (``scan_lockup_*``) there, so chains 3 to 6 hold two each.
+lockup latch (``scan_lockup_*``) there. Every ``pclk`` flop is on chain 5,
+which holds the block's two lockup latches. The order of the chains is
+recorded in ``4_1_cts.chains`` beside the layout, one line a flop or latch.
 
 ``scan_en`` has its own buffer tree: a root buffer at the port drives six
 BUFx12f trunks, 42 branch buffers and 333 leaf buffers, which reach the
