@@ -16,7 +16,8 @@ VIEWS := $(foreach macro,$(MACROS),$(FLOW_DIR)/views/$(macro)_ss.lib $(FLOW_DIR)
 STAMPS := $(FLOW_DIR)/stamps
 
 .PHONY: synth floorplan place cts route gds final image signoff ci-flow flow-check check-floorplan check-floorplan-case \
-  check-floorplan-lockup-case check-floorplan-first-stage-case check-floorplan-final FORCE
+  check-floorplan-lockup-case check-floorplan-first-stage-case check-floorplan-lockup-first-stage-case \
+  check-floorplan-final FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -28,7 +29,8 @@ route: $(FLOW_DIR)/5_2_route.odb
 gds: $(FLOW_DIR)/6_final.gds
 final: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
 image: $(FLOW_DIR)/layout_doc.png
-ci-flow: flow-check check-floorplan check-floorplan-case check-floorplan-lockup-case check-floorplan-first-stage-case
+ci-flow: flow-check check-floorplan check-floorplan-case check-floorplan-lockup-case check-floorplan-first-stage-case \
+  check-floorplan-lockup-first-stage-case
 
 # content stamps
 # a stamp is rewritten only when the hash of its inputs changes, so a stage
@@ -224,6 +226,15 @@ check-floorplan-first-stage-case: $(CHECK_DEF)
 	@grep -q 'FAIL.*chain [0-7] ends on the first stage' $(CHECK_LOG_DIR)/check_first_stage_case.log \
 	  && grep -q '^check_floorplan: 1 failed' $(CHECK_LOG_DIR)/check_first_stage_case.log \
 	  || { grep '^check_floorplan: FAIL' $(CHECK_LOG_DIR)/check_first_stage_case.log || tail -20 $(CHECK_LOG_DIR)/check_first_stage_case.log; exit 1; }
+	@echo "$@: fails as it must"
+
+check-floorplan-lockup-first-stage-case: $(CHECK_DEF)
+	@mkdir -p $(CHECK_LOG_DIR)
+	@if $(call check_floorplan,tests/cases/floorplan_first_stage_before_lockup.tcl) > $(CHECK_LOG_DIR)/check_lockup_first_stage_case.log 2>&1; then \
+	  echo "$@: the check passed a first stage ahead of a lockup latch"; exit 1; fi
+	@grep -q 'FAIL.*chain [0-7]: the first stage .* feeds the lockup latch' $(CHECK_LOG_DIR)/check_lockup_first_stage_case.log \
+	  && grep -q '^check_floorplan: 1 failed' $(CHECK_LOG_DIR)/check_lockup_first_stage_case.log \
+	  || { grep '^check_floorplan: FAIL' $(CHECK_LOG_DIR)/check_lockup_first_stage_case.log || tail -20 $(CHECK_LOG_DIR)/check_lockup_first_stage_case.log; exit 1; }
 	@echo "$@: fails as it must"
 
 # the same checks on the final layout, where the chain order is the one that

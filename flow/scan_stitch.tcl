@@ -192,6 +192,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set order [lreplace $order $last $last]
         lappend order $tail
     }
+
+    # nor feed a lockup latch, which would be a second load on the first
+    # stage; it changes places with the nearest flop ahead of it on its clock
+    for {set index 0} {$index < [llength $order] - 1} {incr index} {
+        set flop [lindex $order $index]
+        if {[lindex $flop 1] eq [lindex $order $index+1 1] || ![dict exists $first_stages [lindex $flop 0]]} continue
+        for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+            set candidate [lindex $order $other]
+            if {[lindex $candidate 1] eq [lindex $flop 1] && ![dict exists $first_stages [lindex $candidate 0]]} {
+                set order [lreplace $order $other $other $flop]
+                set order [lreplace $order $index $index $candidate]
+                break
+            }
+        }
+    }
     lappend orders $order
 }
 

@@ -396,9 +396,19 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$source ne ""} {
         lappend bad_ends "chain $chain ends on the first stage [$last getName], whose D comes from $source"
     }
+
+    # a lockup latch behind a first stage is a second load of its own on it
+    set previous ""
+    foreach element [lindex $chains $chain] {
+        lassign $element kind inst
+        if {$kind eq "latch" && $previous ne "" && [first_stage_source $previous] ne ""} {
+            lappend bad_ends "chain $chain: the first stage [$previous getName] feeds the lockup latch [$inst getName]"
+        }
+        set previous [expr {$kind eq "flop" ? $inst : ""}]
+    }
 }
-check [expr {![llength $bad_ends]}] "no chain ends on a synchronizer's first stage ($first_stages first stages)\
-    [join $bad_ends {; }]"
+check [expr {![llength $bad_ends]}] "no chain ends on a synchronizer's first stage, and none feeds a lockup latch\
+    ($first_stages first stages) [join $bad_ends {; }]"
 
 # lockup latches
 # every change of clock tree needs a latch on the clock of the launching flop
