@@ -344,8 +344,9 @@ dict for {port count} $added {
 # scan order by clock arrival
 # within each run of one clock-gate domain, the flops of a chain are taken
 # leaf by leaf, from the latest clock arrival at ff to the earliest, so that
-# no link captures on a later edge than it launches; a run's last flop stays
-# where it is when it ends a chain or feeds a lockup latch
+# a link captures no later than it launches, give or take a window that lets
+# the nearest leaf go first; a run's last flop stays where it is when it
+# ends a chain or feeds a lockup latch
 
 # the nearest clock gate ahead of a register, or its clock port, and the
 # clock port itself
@@ -442,9 +443,29 @@ foreach entries $chains {
                     set latest [tcl::mathfunc::max {*}[lmap flop $members {dict get $arrival $flop}]]
                     lappend ranked [list $latest $members]
                 }
-                foreach leaf [lsort -real -decreasing -index 0 $ranked] {
-                    set members [lindex $leaf 1]
-                    set last [expr {[llength $order] ? [lindex $order end] : [lindex $members 0]}]
+
+                # the next leaf is the nearest of those within the arrival
+                # window below the latest one left, so that no link captures
+                # more than the window after it launches
+                set ranked [lsort -real -decreasing -index 0 $ranked]
+                while {[llength $ranked]} {
+                    set floor [expr {[lindex $ranked 0 0] - $flow(scan_arrival_window)}]
+                    set last [expr {[llength $order] ? [lindex $order end] : [lindex $ranked 0 1 0]}]
+                    lassign [center_of [$last getBBox]] x y
+                    set best 0
+                    set best_distance {}
+                    for {set index 0} {$index < [llength $ranked] && [lindex $ranked $index 0] >= $floor} {incr index} {
+                        foreach flop [lindex $ranked $index 1] {
+                            lassign [center_of [$flop getBBox]] fx fy
+                            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                            if {$best_distance eq "" || $distance < $best_distance} {
+                                set best $index
+                                set best_distance $distance
+                            }
+                        }
+                    }
+                    set members [lindex $ranked $best 1]
+                    set ranked [lreplace $ranked $best $best]
                     while {[llength $members]} {
                         lassign [center_of [$last getBBox]] x y
                         set best 0

@@ -49,6 +49,7 @@ set flow(place_density) 0.62
 # scan
 set flow(scan_chains) 8
 set flow(scan_strip_height) 10.0
+set flow(scan_arrival_window) 3.0
 set flow(scan_twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set flow(lockup_master) DLLx1_ASAP7_75t_L
 set flow(scan_buffer) BUFx4_ASAP7_75t_L
