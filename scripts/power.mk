@@ -3,13 +3,14 @@ POWER_LAYOUT ?= $(FLOW_DIR)/6_final
 POWER_NETLIST ?= $(POWER_LAYOUT).v
 POWER_SPEF ?= $(POWER_LAYOUT).spef
 POWER_RUN ?= $(notdir $(SIGNOFF_OUT))
+POWER_BASELINE ?= doc/power_baseline.tsv
 POWER_TIMEOUT ?= 3600
 POWER_CORNERS := ss tt ff
 POWER_ACTIVITIES := workload-run workload-stream rate-run rate-stream
 POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 POWER_BENCH := design.json $(wildcard model/*.sv tb/*.sv sim/macros/*.v sim/cells/*.v)
 
-.PHONY: power-report power-signoff power-activity
+.PHONY: power-report power-signoff power-activity power-baseline
 
 # inputs by content
 # the tables follow the layout and sign-off run they are given; nothing here
@@ -93,7 +94,24 @@ $(POWER_DIR)/run.name: FORCE
 	@mkdir -p $(@D)
 	@echo '$(POWER_RUN)' | cmp -s - $@ 2>/dev/null || echo '$(POWER_RUN)' > $@
 
-$(POWER_DIR)/tables.rst: $(POWER_DIR)/signoff_units.tsv $(POWER_LOGS) $(POWER_DIR)/run.name scripts/power_report.py
+$(POWER_DIR)/baseline.sha256: FORCE
+	@test -f $(POWER_BASELINE) || { echo "power: FAIL no baseline $(POWER_BASELINE) (make power-baseline)"; exit 1; }
+	$(call hash,$(POWER_BASELINE))
+
+$(POWER_DIR)/tables.rst: $(POWER_DIR)/signoff_units.tsv $(POWER_LOGS) $(POWER_DIR)/run.name scripts/power_report.py \
+  scripts/power_baseline.py $(POWER_DIR)/baseline.sha256
 	@python3 scripts/power_report.py --run $(POWER_RUN) --signoff $(SIGNOFF_OUT) --netlist $(POWER_NETLIST) \
 	  --allowances signoff/txpm.limits.toml --folder $(POWER_DIR) --corners "$(POWER_CORNERS)" \
-	  --activities "$(POWER_ACTIVITIES)" --period-ns $(POWER_PERIOD_NS) --target power-report --output $@
+	  --activities "$(POWER_ACTIVITIES)" --period-ns $(POWER_PERIOD_NS) --baseline $(POWER_BASELINE) \
+	  --target power-report --output $@
+
+# release 1.1's standard cells by lane and unit
+# this renews a committed file, so its build and sign-off run are named
+# here and never taken from FLOW_DIR and SIGNOFF_OUT, the current layout's
+BASELINE_RUN ?= release-1.1
+
+power-baseline:
+	@test -n '$(BASELINE_FLOW)' -a -n '$(BASELINE_SIGNOFF)' \
+	  || { echo "power-baseline: FAIL name the build and its sign-off run (BASELINE_FLOW, BASELINE_SIGNOFF)"; exit 1; }
+	@python3 scripts/power_baseline.py --run $(BASELINE_RUN) --signoff $(BASELINE_SIGNOFF) \
+	  --netlist $(BASELINE_FLOW)/6_final.v --target power-baseline --output $(POWER_BASELINE)
