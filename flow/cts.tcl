@@ -238,11 +238,15 @@ foreach {inst buffer} $memory_buffers {
     set result [list $base_ss $base_ff $base_hold $base_setup]
 
     # nets above the feed, up to the gate or the root of the branch
+    # a clock gate's output is never taken, since its one weak driver would
+    # then carry a memory buffer beside its branch
     set net $kept
     while {[lindex $result 2] < $flow(memory_hold_target)} {
         set driver [driver_inst $net]
         if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
         set net [[$driver findITerm A] getNet]
+        set above [driver_inst $net]
+        if {$above eq "NULL" || ![string match BUF* [[$above getMaster] getName]]} break
         $input disconnect
         $input connect $net
         estimate_parasitics -placement
@@ -262,6 +266,36 @@ foreach {inst buffer} $memory_buffers {
         [$inst getName] [expr {$base_ss - $arrival_ss}] [expr {$base_ff - $arrival_ff}] [$kept getName] \
         $base_hold $hold $base_setup $setup $cap]
 }
+
+# clock drivers
+# the builder's estimate let a few buffers drive far more than the slew aim,
+# so every clock buffer whose loads see more than the sizing bound at ss is
+# sized up, a step at a time; the bound sits above the builder's aim because
+# each step also moves the branch's arrival, which the builder balanced
+set resized 0
+for {set round 0} {$round < [llength $buffer_rank]} {incr round} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set rank [lsearch -exact $buffer_rank $master]
+        if {$rank < 0 || $rank == [llength $buffer_rank] - 1} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set worst 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+        }
+        if {$worst > $flow(clock_resize_slew)} {
+            replace_cell [$inst getName] [lindex $buffer_rank [expr {$rank + 1}]]
+            incr changed
+        }
+    }
+    if {!$changed} break
+    incr resized $changed
+    estimate_parasitics -placement
+}
+puts "cts: $resized steps of clock buffer sizing for slews over $flow(clock_resize_slew) ps at ss"
 
 # input delay at the ports
 # an input's hold need, mostly the 150 ps hold uncertainty of pclk, is met

@@ -68,6 +68,10 @@ set flow(clock_leaf_buffer) BUFx8_ASAP7_75t_SL
 set flow(macro_clock_buffer) BUFx12f_ASAP7_75t_SL
 set flow(clock_max_skew) 30
 set flow(clock_max_slew) 60
+
+# slews at ss run about 1.5 times those at tt, so 80 ps at ss keeps a clock
+# pin under the 60 ps at tt with some margin
+set flow(clock_resize_slew) 80
 set flow(clock_cluster_size) 24
 set flow(clock_cluster_diameter) 25
 set flow(clock_trunk_rule) {-spacing *2}
