@@ -132,7 +132,7 @@ Bumps of one rail are then 43.2 um apart in both directions, and 30.5 um from
 the nearest bump of the other rail. Each 24 um pad lands on the M9 straps of
 its net beneath it, so 12 VDD and 15 VSS bumps fall on the die. With those
 bumps as sources, the static drop on the sustained workload was 0.69% on VDD
-and 0.75% on VSS in run release-1.1, against 2% for each rail. A chip whose
+and 0.75% on VSS in run signoff-05, against 2% for each rail. A chip whose
 bumps stand elsewhere must repeat the analysis, and the block's drop adds to
 the chip's own.
 
@@ -149,18 +149,21 @@ Clocks
    * - ``clk``
      - 0.889 ns
      - 27 ps, 10 ps
-     - 218.0 ps, 162.6 ps, 133.6 ps (191.9 to 235.1 ps over the registers at SS)
+     - 205.7 ps, 153.2 ps, 125.6 ps (144.2 to 219.3 ps over the registers at SS)
    * - ``pclk``
      - 5.0 ns
      - 150 ps, 150 ps
-     - 226.8 ps, 169.7 ps, 138.9 ps (213.6 to 238.3 ps at SS)
+     - 210.4 ps, 158.4 ps, 130.6 ps (198.0 to 220.2 ps at SS)
 
 The insertion delays are the mean arrivals at the registers' clock pins, with
 the final parasitics and a BUFx4 cell driving the clock port, from
-``make clock-tree`` on the final layout of release 1.1. The Liberty models
+``make clock-tree`` on the final layout of run signoff-05. The ``clk`` range
+includes the memories' clock pins, which are clocked earlier on purpose
+(specification, section "Hold closure"): the earliest is lane 1's histogram
+at 144.2 ps, and every flop arrives at 180.8 ps or later. The Liberty models
 carry the same clock paths inside their arcs, from an ideal edge at the
 block's pin, so the chip's own driver adds its delay on top. The flow's own
-timer gives ``clk`` 201.8 ps at SS and 124.2 ps at FF. The chip should
+timer gives ``clk`` 190.2 ps at SS and 116.7 ps at FF. The chip should
 balance its tree with the Liberty models in its own timing, not with either
 figure; the chip-level trial shows how (see `Arrangement in the chip`_).
 ``clk`` and ``pclk`` are

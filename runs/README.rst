@@ -146,6 +146,26 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - 0
      - 0
      -
+   * - ``hold-01``
+     - f28954c to 825b49c
+     - seven layouts taking back the hold cells, timing, crossings, clock
+       tree and census
+     - +36.1 ps
+     - 0
+     - +3.2 ps
+     - 0
+     - 0
+     - 58.9% (8,604 um2)
+   * - ``signoff-05``
+     - 1758cbf
+     - whole sign-off of layout g, recorded (``--record``), views, trial,
+       own checks and power tables
+     - +36.1 ps
+     - 0
+     - +3.2 ps
+     - 0
+     - 0
+     - 58.9% (8,604 um2)
 
 The flow's own figures for each stage are printed by ``flow/reports.tcl``
 into the stage logs under ``build/flow/`` (lines that begin with the stage's
