@@ -51,7 +51,9 @@ hold-census: $(CENSUS_LIBERTY)
 # the case plants delay cells under names that synthesis could have given
 # on scan links of a copy of the layout, enough to pass the limit by one
 # cell, and counts from the census of the unedited layout in CENSUS_DIR,
-# which it runs first when that is missing or older than the layout
+# which it runs first when that is missing or older than the layout; only
+# the delay cells and latches of that census set the number, because an
+# added buffer can stop counting once a planted cell lengthens its path
 CENSUS_CASE_DIR := $(CENSUS_DIR)/case
 
 hold-census-case: $(CENSUS_LIBERTY)
@@ -61,9 +63,9 @@ hold-census-case: $(CENSUS_LIBERTY)
 	@grep -qxF 'layout: $(CENSUS_LAYOUT)' $(CENSUS_DIR)/census.txt 2>/dev/null && test -f $(CENSUS_DIR)/cells.tsv \
 	  || { echo "$@: FAIL no census of $(CENSUS_LAYOUT) to count from"; exit 1; }
 	@mkdir -p $(CENSUS_CASE_DIR)
-	@total=$$(($$(wc -l < $(CENSUS_DIR)/cells.tsv) - 1)); \
+	@total=$$(awk -F '\t' 'NR > 1 && ($$4 == "delay cell" || $$4 == "lockup latch")' $(CENSUS_DIR)/cells.tsv | wc -l); \
 	  planted=$$(($(HOLD_CENSUS_LIMIT) + 1 - total)); test $$planted -ge 1 || planted=1; \
-	  echo "$@: $$total cells in the census of the layout, limit $(HOLD_CENSUS_LIMIT), delay cells to plant: $$planted"; \
+	  echo "$@: $$total delay cells and latches in the census of the layout, limit $(HOLD_CENSUS_LIMIT), delay cells to plant: $$planted"; \
 	  CASE_LAYOUT=$(CENSUS_LAYOUT) CASE_OUTPUT=$(CENSUS_CASE_DIR)/renamed.def CASE_NAMES=$(CENSUS_CASE_DIR)/planted.txt \
 	  CASE_COUNT=$$planted $(OPENROAD) -threads $(CENSUS_THREADS) -exit tests/cases/hold_census_renamed_cells.tcl > $(CENSUS_CASE_DIR)/edit.log 2>&1 \
 	  || { tail -5 $(CENSUS_CASE_DIR)/edit.log; echo "$@: FAIL cannot plant the cells"; exit 1; }
