@@ -96,9 +96,9 @@ a driving cell counted into the arcs adds 10.6 ps at FF, a missing derate
 moves a 226 ps clock-to-output arc by 11 ps, and the other corner's model is
 off by more than 100 ps. The tolerance of 4 ps lies above the boundary error
 and below half the smallest fault. On the final layout the worst differences
-were 2.0 ps (setup) and 1.6 ps (hold) at SS, and 2.6 ps and 2.4 ps at FF, the
+were 1.6 ps (setup) and 1.0 ps (hold) at SS, and 1.8 ps and 1.4 ps at FF, the
 same with ``scan_en`` free in ``shift`` (``make check-views`` on the final
-layout of release 1.1). In the chip-level trial the same models agreed with
+layout of run signoff-05). In the chip-level trial the same models agreed with
 the flat timing of four instances within 2.9 ps (see
 `Arrangement in the chip`_).
 
@@ -245,12 +245,13 @@ would be void there. The choice is made with the open timer, one corner a
 session, on the extraction of the routed layout. ``make check-views`` times
 the final netlist and extraction with each hand-off SDC and with the block's
 own constraints at SS and FF and holds every port's slack within 2 ps, and
-within 3 ps for the ports of a shift reference. No buffer matches the
-constraints' register closer than about 1.6 ps in early and late arrival
-alike, because its clock path holds another mix of cells and wire under the
-5% derate. The worst differences were 1.63 ps (setup at SS) in ``func`` and
-1.93 ps (hold at FF) in ``shift`` (``make check-views`` on the final layout of
-release 1.1).
+within 3 ps for the ports of a shift reference. A buffer rarely matches the
+constraints' register in early and late arrival alike, because its clock path
+holds another mix of cells and wire under the 5% derate, and a shift reference
+must stand ahead of every gate. On the final layout the ``func`` reference
+lies 0.30 ps from that register and the ``shift`` one 1.91 ps, and the worst
+differences were 0.53 ps (hold at FF) in ``func`` and 2.11 ps (setup at SS) in
+``shift`` (``make check-views`` on the final layout of run signoff-05).
 
 Resets
 ------
@@ -506,18 +507,18 @@ target.
   layout, and their timing, power and pin drop must be confirmed with real
   views.
 - The DRC deck of the sign-off judges a sample of the die's 216 windows of
-  9.65 um in each run. The windows judged on the layout of release 1.0
-  (186 of 216) do not carry over to this layout, and ``runs/release-1.1.rst``
-  gives those judged on it.
+  9.65 um in each run. The windows judged on the layouts of releases 1.0 and
+  1.1 do not carry over to this layout, and ``runs/release-1.2.rst`` gives
+  those judged on it.
 - The block alone has a few picoseconds of hold slack at FF on ``s_axis_tdata`` into
   the lanes' input registers, with an outside minimum of 0. In the trial, with
   the neighbour clocked as above, it was +24.5 ps; a chip that clocks the
   crest-factor reduction registers earlier than the block's must time the
   stream inputs with its own tree.
 - In ``shift`` the hand-off SDC counts from buffers ahead of the clock gates,
-  up to 1.9 ps from the register that the block's own constraints count
-  from, and in ``func`` the reference buffers stand up to 1.6 ps from it, so
-  the hand-off budgets agree with the block's own within 2 ps, not 1 ps.
+  1.9 ps from the register that the block's own constraints count from, so
+  the hand-off budgets agree with the block's own within 2.2 ps there, not
+  1 ps; in ``func`` they agree within 0.6 ps.
 - Flat timing of a chip with the block's netlist needs a timer that joins
   the block's extraction to the chip's at the block's pins; the open timer
   did not (see `Arrangement in the chip`_).
