@@ -86,7 +86,7 @@ their units. Together they carry |power-fanout|.
 
 .. include:: power_tables.rst
    :start-after: .. part: units
-   :end-before: .. part: flow
+   :end-before: .. part: cells
 
 The split adds up to the check's total, and its clock, sequential,
 combinational and macro groups give the check's own figures back (the clock
@@ -94,6 +94,23 @@ group is the clock tree with the clock gates). The histogram and mean
 memories draw about the same power whatever the stream does, while the delay
 line and the side chain follow the beats. Every row that holds a memory is an
 estimate.
+
+Standard cells against release 1.1
+----------------------------------
+
+The table below sets the standard cells of this layout beside those of
+release 1.1 by unit, with the lanes summed and the units split as above. Area
+is counted as sign-off's ``cell_area_um2`` counts it, without fill, decap, tap
+cells and memories, and power leaves out the memories and their allowance.
+Most of the area saved is that of the hold cells which repair added to release
+1.1 and which were taken back at their causes (*hold-01: hold cells taken back
+at their causes*, Census). The power falls less than the area, because the
+delay cells drew little power and the new chain order changed the wire that
+the flops' outputs drive.
+
+.. include:: power_tables.rst
+   :start-after: .. part: cells
+   :end-before: .. part: flow
 
 The flow's figures
 ------------------
@@ -159,14 +176,21 @@ The figures of this document and its tables are those of
 run (by default the name of the sign-off output folder), and ``summary.txt``
 there also gives the 983.04 Msps whole run. ``make signoff`` runs it but
 changes nothing outside ``build/``, and ``make docs`` copies the tables of a
-finished run into ``doc/power_tables.rst``, with the layout picture. The target takes 10 to 15 minutes, nearly all of
-it in the four simulations of the layout netlist. The simulations and the
-power sessions are kept while the layout, the bench and their scripts are
-unchanged, so a new sign-off output of the same layout takes under a minute.
-A missing file, figure, column or row, a simulation that fails the bench or
-ends before its window closes, a session that stops early, a pin share below
-95% and a split that does not add up to the sign-off total all fail the
-target.
+finished run into ``doc/power_tables.rst``, with the layout picture. The
+target takes 10 to 15 minutes, nearly all of it in the four simulations of
+the layout netlist. The simulations and the power sessions are kept while the
+layout, the bench and their scripts are unchanged, so a new sign-off output of
+the same layout takes under a minute. A missing file, figure, column or row, a
+simulation that fails the bench or ends before its window closes, a session
+that stops early, a pin share below 95%, a split that does not add up to the
+sign-off total and a unit that only one side of the standard-cell table holds
+all fail the target.
+
+Release 1.1's side of the standard-cell table is read from
+``doc/power_baseline.tsv``. ``make power-baseline`` writes it from the build
+and sign-off run named by ``BASELINE_FLOW`` and ``BASELINE_SIGNOFF``, and
+fails unless its totals give that run's placed cells, ``cell_area_um2`` and
+power without the memories back.
 
 Not covered
 -----------

@@ -158,8 +158,18 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - 58.9% (8,604 um2)
    * - ``signoff-05``
      - 1758cbf
-     - whole sign-off of layout g, recorded (``--record``), views, trial,
-       own checks and power tables
+     - whole sign-off of layout g, recorded (``--record``), views and trial;
+       own checks stopped on the census case, power tables run after
+     - +36.1 ps
+     - 0
+     - +3.2 ps
+     - 0
+     - 0
+     - 58.9% (8,604 um2)
+   * - ``release-1.2``
+     - 77eef51
+     - release sign-off from a fresh clone, views, trial, own checks and
+       power tables
      - +36.1 ps
      - 0
      - +3.2 ps

@@ -108,7 +108,7 @@ grows because the port delay now stands ahead of the fan-out: the cells at the
 D pins of the APB registers that hold their own value through a multiplexer
 (``access_write_data_q``, ``low_word_q``, ``high_word_q`` and others) were
 placed by a path from an APB port before, and by their own loop now. Ports
-and report unit together fall from 1,341 to 1,079 cells.
+and report unit together fall from 1,341 to 1,079 cells on ``pclk``.
 
 Scan links
 ----------
