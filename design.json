@@ -5,6 +5,7 @@
     "rtl/txpm_sync.sv",
     "rtl/txpm_reset_sync.sv",
     "rtl/txpm_clock_gate.sv",
+    "rtl/txpm_tie_pair.sv",
     "rtl/txpm_ram_1r1w.sv",
     "rtl/txpm_ram_sp.sv",
     "rtl/txpm_peak.sv",

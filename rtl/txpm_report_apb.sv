@@ -39,7 +39,18 @@ module txpm_report_apb #(
   input  logic                   access_error
 );
 
-  localparam logic [31:0] ID = {16'h5458, 8'h01, 8'(LANES)};
+  localparam logic [7:0] REVISION = 8'h01;
+
+  // revision from tie cells, so that a change in metal can set it
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    txpm_tie_pair #(
+      .VALUE (REVISION[bit_index])
+    ) u_revision (
+      .value (revision[bit_index])
+    );
+  end
 
   // lane register offsets, in words
   localparam logic [3:0] LIMIT       = 4'd0;
@@ -206,7 +217,7 @@ module txpm_report_apb #(
   always_comb begin
     register_data = '0;
     if (is_id) begin
-      register_data = ID;
+      register_data = {16'h5458, revision, 8'(LANES)};
     end else if (is_enable) begin
       register_data[LANES-1:0] = enable_q;
     end else if (is_core_state) begin

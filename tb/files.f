@@ -3,6 +3,7 @@ rtl/txpm_tables_pkg.sv
 rtl/txpm_sync.sv
 rtl/txpm_reset_sync.sv
 rtl/txpm_clock_gate.sv
+rtl/txpm_tie_pair.sv
 rtl/txpm_ram_1r1w.sv
 rtl/txpm_ram_sp.sv
 rtl/txpm_peak.sv
@@ -26,6 +27,8 @@ sim/macros/fakeram_256x64.v
 sim/macros/fakeregfile_128x64.v
 sim/macros/fakeregfile_64x64.v
 sim/cells/ICGx1_ASAP7_75t_L.v
+sim/cells/TIEHIx1_ASAP7_75t_L.v
+sim/cells/TIELOx1_ASAP7_75t_L.v
 tb/txpm_tb_if.sv
 tb/txpm_tb_pkg.sv
 tb/txpm_bench_pkg.sv

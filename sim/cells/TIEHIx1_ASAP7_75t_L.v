@@ -1,0 +1,6 @@
+module TIEHIx1_ASAP7_75t_L (H);
+  output H;
+
+  assign H = 1'b1;
+
+endmodule
