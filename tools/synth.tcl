@@ -59,6 +59,13 @@ if {[llength $clock_gates]} {
 }
 puts "clock gates kept: [llength $clock_gates]"
 
+# instantiated tie cells stay as they are, both of each revision pair
+set tie_cells [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $tie_cells]} {
+    set_dont_touch $tie_cells
+}
+puts "tie cells kept: [llength $tie_cells]"
+
 set stage_options {}
 if {[info exists ::env(TXPM_STAGES)] && $::env(TXPM_STAGES) ne ""} {
     set stage_options [list -stages $::env(TXPM_STAGES)]
