@@ -8,6 +8,10 @@ was reviewed by reading the views, constraints and integration notes of
 release 1.0 (V1 to V5). The plan for release 1.2, which takes back the hold
 cells, was reviewed by reading the closure and release records, the
 constraints and the scan and clock-tree stages of release 1.1 (W1 to W5).
+The plan for release 1.3, which adds spare cells and a revision that metal
+can change, was reviewed by reading the release 1.2 records, the floorplan,
+scan, clock-tree and extraction stages, the ``ID`` register and the sign-off
+command's help on frozen designs and decks (X1 to X4).
 Each finding below was shown with a failing case, and
 the plan was corrected for it. The last column names the testbench run
 (``+test=NAME``), the check or the flow run that covers it.
@@ -221,3 +225,41 @@ the plan was corrected for it. The last column names the testbench run
        input setup slack at SS less the repair's setup margin; some
        histogram input cells are expected to stay
      - the clock-tree stage's log, ``runs/hold-01.rst``
+   * - X1
+     - a change in metal cannot add a cell and is held to the same hold
+       limit; a new ``pclk`` register bit needs about 120 ps of delay at FF,
+       and a bank's seven logic cells in series give about 80 ps, so a set
+       without delay cells could not close hold on one APB bit
+     - high
+     - banks hold HB4xp67 delay cells, four in the report unit's region and
+       two elsewhere; the census skips unused spares; the integration notes
+       give each kind's delay at FF and SS
+     - ``make spare-cells``, ``runs/spare-01.rst``
+   * - X2
+     - a spare flop is a scan flop after the swap; placed before the stitch
+       it stops the stitch (its clock reaches no port), placed after it the
+       floorplan check finds scan flops off every chain
+     - high
+     - spare flops are on no chain; the stitch, the chain checks, the chain
+       record and the scan shift simulation skip ``spare_*`` by name; the
+       specification's scan section states the exemption
+     - ``make check-floorplan-final``, ``make scan-shift``,
+       ``make spare-cells``
+   * - X3
+     - in the gaps between a histogram and its delay line the two pin
+       channels meet, and the write-data and read-data cells there lie 21 to
+       28 um from the nearest open row above the halo, beyond the 20 um reach
+     - medium
+     - one bank stands at the foot of every gap, in the pin channel where the
+       channels fill the gap; the mouths stay clear; the check gives the
+       worst distance by region
+     - ``make spare-cells`` (reach by region)
+   * - X4
+     - DRC windows are drawn by their signal wire, so windows over a memory
+       are drawn rarely; about 40 draws would still leave some never judged,
+       and draws beside a sign-off run contend for memory
+     - low
+     - draws run after the release run, two at a time, until two successive
+       draws add no window or 16 have run; every window never judged is
+       listed with the share of it over a memory
+     - ``runs/release-1.3.rst``
