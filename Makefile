@@ -27,7 +27,7 @@ place: $(FLOW_DIR)/3_4_place_detail.odb
 cts: $(FLOW_DIR)/4_1_cts.odb
 route: $(FLOW_DIR)/5_2_route.odb
 gds: $(FLOW_DIR)/6_final.gds
-final: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
+final: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final_report.log
 image: $(FLOW_DIR)/layout_doc.png
 ci-flow: flow-check check-floorplan check-floorplan-case check-floorplan-lockup-case check-floorplan-first-stage-case \
   check-floorplan-lockup-first-stage-case
@@ -121,11 +121,22 @@ $(FLOW_DIR)/5_2_route.odb: $(call stamp,$(FLOW_DIR)/5_1_grt.def) $(call timed_in
 $(FLOW_DIR)/5_3_fill.odb: $(call stamp,$(FLOW_DIR)/5_2_route.def) $(call stage_inputs,fill)
 	$(call pnr,fill,5_2_route,5_3_fill)
 
+# extraction
+# the open extractor reads the DEF with the kit's cut resistances, as the
+# sign-off's extraction does; the router's own extraction read hold about
+# 1.4 ps more optimistic on the same layout
+define extract
+	@echo "flow: $(notdir $(2))"
+	@EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2).part $(OPENROAD) -threads 4 -exit flow/extract.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; exit 1; }
+	@mv $(2).part $(2)
+endef
+
 # eco
 # the routed layout is extracted in a session of its own, and the eco round
 # repairs what that timing shows
-$(FLOW_DIR)/5_4_extract.spef: $(call stamp,$(FLOW_DIR)/5_3_fill.def) $(call stage_inputs,extract)
-	$(call pnr,extract,5_3_fill,5_4_extract)
+$(FLOW_DIR)/5_4_extract.spef: $(call stamp,$(FLOW_DIR)/5_3_fill.def flow/extract.tcl flow/settings.tcl)
+	$(call extract,$(FLOW_DIR)/5_3_fill.def,$@)
 
 $(FLOW_DIR)/6_1_eco.odb: $(call stamp,$(FLOW_DIR)/5_3_fill.def $(FLOW_DIR)/5_4_extract.spef) $(call timed_inputs,eco)
 	$(call pnr,eco,5_3_fill,6_1_eco,FLOW_PARASITICS=$(FLOW_DIR)/5_4_extract.spef)
@@ -144,6 +155,13 @@ $(REFERENCES): $(FLOW_DIR)/6_1_reference_%.tsv: $(call stamp,$(FLOW_DIR)/6_1_eco
 # final layout
 $(FLOW_DIR)/6_final.odb: $(call stamp,$(FLOW_DIR)/6_1_eco.def $(REFERENCES)) $(call timed_inputs,final)
 	$(call pnr,final,6_1_eco,6_final,FLOW_REFERENCES="$(REFERENCES)")
+
+$(FLOW_DIR)/6_final.spef: $(call stamp,$(FLOW_DIR)/6_final.def flow/extract.tcl flow/settings.tcl)
+	$(call extract,$(FLOW_DIR)/6_final.def,$@)
+
+$(FLOW_DIR)/6_final_report.log: $(call stamp,$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.spef) $(call timed_inputs,report)
+	$(call pnr,report,6_final,6_final_report,FLOW_PARASITICS=$(FLOW_DIR)/6_final.spef)
+	@grep '^final: ' $@
 
 # the memories have no drawn layout and stay empty cells, as black boxes
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

@@ -66,13 +66,6 @@ write_db $output.odb
 write_def $output.def
 write_verilog $output.v
 
-# sign-off view of the stage
-# the database and DEF are written first, since extraction drops the
-# router's patches from the session
+# routing check of the final layout
 set_thread_count $flow(route_threads)
 detailed_route -check_only -output_drc $output.drc.rpt
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output.spef
-read_spef $output.spef
-report_stage final
-report_check_types -max_slew -max_capacitance -max_fanout -violators

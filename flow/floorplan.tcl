@@ -246,6 +246,23 @@ foreach entry $placed {
     place_memory $inst $row $x $side
     dict set sides $role $side
 }
+
+# the report unit's cells in the trial, without the farthest tenth on each
+# side, mark where spare banks hold the pclk registers' delay cells
+set report_x {}
+set report_y {}
+foreach inst [$block getInsts] {
+    if {![string match u_report.* [$inst getName]]} continue
+    lappend report_x [[$inst getBBox] xMin]
+    lappend report_y [[$inst getBBox] yMin]
+}
+set report_x [lsort -integer $report_x]
+set report_y [lsort -integer $report_y]
+set tenth [expr {[llength $report_x] / 10}]
+set report_box [list [lindex $report_x $tenth] [lindex $report_y $tenth] \
+    [lindex $report_x end-$tenth] [lindex $report_y end-$tenth]]
+puts [format "floorplan: report unit from %.1f %.1f to %.1f %.1f" {*}[lmap value $report_box {microns $value}]]
+
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus NONE
@@ -275,6 +292,324 @@ foreach entry $placed {
 # taps
 tapcell -distance $flow(tap_distance) -tapcell_master $flow(tap_master) -endcap_master $flow(tap_master) \
     -halo_width_x $flow(macro_halo) -halo_width_y $flow(macro_halo)
+
+# revision tie pairs
+# both cells of each pair stay, the one with its output open too, so that a
+# change in metal can set another revision
+set revision_cells 0
+foreach inst [$block getInsts] {
+    if {[string match $flow(revision_pattern) [$inst getName]] && [string match TIE* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr revision_cells
+    }
+}
+if {$revision_cells != 16} {
+    error "floorplan: $revision_cells revision tie cells, not 16"
+}
+
+# spare cell banks
+# each bank is a block of rows, packed widest cell first; its place must be
+# on rows, clear of taps, halos, pin channels and the mouths of the gaps
+# between memories, which carry the stream buses
+set site_step [$site getWidth]
+set row_step [$site getHeight]
+set bank_width [expr {$flow(spare_bank_sites) * $site_step}]
+
+proc bank_cells {delays} {
+    global flow db bank_width
+    set cells {}
+    foreach {kind master} $flow(spare_kinds) {
+        set count [expr {$kind eq "delay" ? $delays : [dict get $flow(spare_counts) $kind]}]
+        for {set index 0} {$index < $count} {incr index} {
+            lappend cells [list ${kind}_$index [$db findMaster $master]]
+        }
+    }
+    lappend cells [list tie [$db findMaster $flow(spare_tie)]]
+    set packed {}
+    set ends {}
+    foreach cell [lsort -integer -decreasing -command {apply {{a b} {
+            expr {[[lindex $a 1] getWidth] - [[lindex $b 1] getWidth]}}}} $cells] {
+        set width [[lindex $cell 1] getWidth]
+        set row 0
+        while {$row < [llength $ends] && [lindex $ends $row] + $width > $bank_width} {
+            incr row
+        }
+        if {$row == [llength $ends]} {
+            lappend ends 0
+        }
+        lappend packed [list {*}$cell $row [lindex $ends $row]]
+        lset ends $row [expr {[lindex $ends $row] + $width}]
+    }
+    return [list $packed [llength $ends]]
+}
+
+set default_delays [dict get $flow(spare_counts) delay]
+set set_area 0.0
+foreach cell [lindex [bank_cells $default_delays] 0] {
+    set set_area [expr {$set_area + [master_area [lindex $cell 1]]}]
+}
+
+# rows by height, and the taps in each
+set rows [dict create]
+foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    dict lappend rows $y [list $x [expr {$x + [$row getSiteCount] * $site_step}] [$row getOrient]]
+}
+set row_levels [lsort -integer [dict keys $rows]]
+set taps [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $flow(tap_master)} continue
+    set box [$inst getBBox]
+    dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# kept clear: memories with their halo, the pin channels, and the mouth of
+# each gap between neighbours in a memory row
+set channels {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend channels [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set clear {}
+set mouth [expr {round($flow(spare_mouth_depth) * $dbu)}]
+set gaps {}
+foreach row {south north} {
+    set members [lsort -integer -index 1 [lmap entry $placed {
+        if {[lindex $entry 1] ne $row} continue
+        list [lindex $entry 0] [[[dict get $macros [lindex $entry 0]] getBBox] xMin]
+    }]]
+    foreach inst [lmap member $members {dict get $macros [lindex $member 0]}] {
+        set box [$inst getBBox]
+        lappend clear [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    foreach left [lrange $members 0 end-1] right [lrange $members 1 end] {
+        set left_box [[dict get $macros [lindex $left 0]] getBBox]
+        set right_box [[dict get $macros [lindex $right 0]] getBBox]
+        if {$row eq "south"} {
+            set low [expr {min([$left_box yMax], [$right_box yMax]) - $mouth}]
+            set high [expr {max([$left_box yMax], [$right_box yMax]) + $mouth}]
+        } else {
+            set low [expr {min([$left_box yMin], [$right_box yMin]) - $mouth}]
+            set high [expr {max([$left_box yMin], [$right_box yMin]) + $mouth}]
+        }
+        lappend clear [list [$left_box xMax] $low [$right_box xMin] $high]
+        lappend gaps [list $row [lindex $left 0] [lindex $right 0] [$left_box xMax] [$right_box xMin]]
+    }
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+# a block of height rows from row level index, x at its left edge
+proc bank_fits {x level height in_channel} {
+    global rows row_levels taps clear channels banks bank_width row_step
+    if {$level < 0 || $level + $height > [llength $row_levels]} {
+        return 0
+    }
+    set bottom [lindex $row_levels $level]
+    set box [list $x $bottom [expr {$x + $bank_width}] [expr {$bottom + $height * $row_step}]]
+    for {set index 0} {$index < $height} {incr index} {
+        set y [lindex $row_levels [expr {$level + $index}]]
+        if {$y != $bottom + $index * $row_step} {
+            return 0
+        }
+        set inside 0
+        foreach segment [dict get $rows $y] {
+            lassign $segment low high
+            if {$low <= $x && $x + $bank_width <= $high} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            return 0
+        }
+        if {[dict exists $taps $y]} {
+            foreach tap [dict get $taps $y] {
+                lassign $tap low high
+                if {$low < $x + $bank_width && $x < $high} {
+                    return 0
+                }
+            }
+        }
+    }
+    set others [concat $clear [lmap bank $banks {lindex $bank 1}]]
+    if {!$in_channel} {
+        lappend others {*}$channels
+    }
+    foreach other $others {
+        if {[overlaps $box $other]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# the nearest place to a centre, by Manhattan distance, within a radius
+proc bank_place {center_x center_y height radius in_channel} {
+    global row_levels site_step row_step bank_width core_left dbu
+    set origin [expr {round($core_left * $dbu)}]
+    set x0 [expr {$origin + round(($center_x - $bank_width / 2.0 - $origin) / $site_step) * $site_step}]
+    set target_y [expr {$center_y - $height * $row_step / 2.0}]
+    set level0 0
+    while {$level0 + 1 < [llength $row_levels] && [lindex $row_levels [expr {$level0 + 1}]] <= $target_y} {
+        incr level0
+    }
+    set step [expr {6 * $site_step}]
+    set candidates {}
+    set reach_x [expr {int($radius / $step)}]
+    set reach_y [expr {int($radius / $row_step)}]
+    for {set dy -$reach_y} {$dy <= $reach_y} {incr dy} {
+        for {set dx -$reach_x} {$dx <= $reach_x} {incr dx} {
+            set distance [expr {abs($dx) * $step + abs($dy) * $row_step}]
+            if {$distance <= $radius} {
+                lappend candidates [list $distance $dx $dy]
+            }
+        }
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance dx dy
+        set x [expr {$x0 + $dx * $step}]
+        set level [expr {$level0 + $dy}]
+        if {[bank_fits $x $level $height $in_channel]} {
+            return [list $x $level]
+        }
+    }
+    return {}
+}
+
+# bank count from the share of the cell area; the diamond lattice puts every
+# point of the core within one spacing of a bank, and only its points on a
+# memory find no place, so the lattice spans the core without the memories
+set free_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+dict for {role inst} $macros {
+    set box [$inst getBBox]
+    set free_area [expr {$free_area - [microns [expr {[$box dx] + 2 * $halo}]] * [microns [expr {[$box dy] + 2 * $halo}]]}]
+}
+set wanted [expr {round($flow(spare_share) * $cell_area / $set_area)}]
+set spacing [expr {sqrt($free_area / (2.0 * $wanted))}]
+set spacing_dbu [expr {round($spacing * $dbu)}]
+puts [format "floorplan: %d spare banks wanted, %.2f um2 a set, %.0f um2 outside the memories, lattice %.2f um" \
+    $wanted $set_area $free_area $spacing]
+if {$spacing + [microns $bank_width] > $flow(spare_reach)} {
+    error "floorplan: spare lattice of $spacing um leaves cells beyond $flow(spare_reach) um"
+}
+
+proc in_report {x y} {
+    lassign $::report_box x0 y0 x1 y1
+    expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
+
+proc bank_add {x level delays} {
+    global banks row_levels row_step bank_width
+    lassign [bank_cells $delays] cells height
+    set bottom [lindex $row_levels $level]
+    lappend banks [list $level [list $x $bottom [expr {$x + $bank_width}] [expr {$bottom + $height * $row_step}]] $cells]
+}
+
+proc bank_try {center_x center_y radius {in_channel 0}} {
+    global flow default_delays row_step
+    set delays [expr {[in_report $center_x $center_y] ? $flow(spare_region_delays) : $default_delays}]
+    set height [lindex [bank_cells $delays] 1]
+    set spot [bank_place $center_x $center_y $height $radius $in_channel]
+    if {![llength $spot]} {
+        return 0
+    }
+    bank_add {*}$spot $delays
+    return 1
+}
+
+# one bank at the foot of each gap between memories, because the lattice can
+# reach the write and read cells deep in a gap only across the memory's
+# halo; where the pin channels fill a gap, the bank stands in a channel, at
+# the core edge and away from the pins' own rows
+set banks {}
+foreach gap $gaps {
+    lassign $gap row left right low high
+    set low [expr {$low + $halo}]
+    set high [expr {$high - $halo}]
+    set open_low [expr {$low + ([dict get $sides $left] eq "east" ? $channel : 0)}]
+    set open_high [expr {$high - ([dict get $sides $right] eq "west" ? $channel : 0)}]
+    set in_channel [expr {$open_high - $open_low < $bank_width}]
+    if {!$in_channel} {
+        set low $open_low
+        set high $open_high
+    }
+    if {$high - $low < $bank_width} {
+        puts "floorplan: no room for a spare bank in the gap $left-$right"
+        continue
+    }
+    set center_y [expr {$row eq "south" ? [$core yMin] + 2 * $row_step : [$core yMax] - 2 * $row_step}]
+    if {![bank_try [expr {($low + $high) / 2}] $center_y [expr {max(($high - $low) / 2, 4 * $row_step)}] $in_channel]} {
+        puts "floorplan: no place for a spare bank at the foot of the gap $left-$right"
+    } elseif {$in_channel} {
+        puts "floorplan: spare bank [expr {[llength $banks] - 1}] in a pin channel at the foot of the gap $left-$right"
+    }
+}
+set foot [llength $banks]
+
+set dropped 0
+set merged 0
+for {set line 0} {[set center_y [expr {[$core yMin] + $spacing_dbu / 2 + $line * $spacing_dbu}]] < [$core yMax]} {incr line} {
+    for {set center_x [expr {[$core xMin] + $spacing_dbu / 2 + ($line % 2) * $spacing_dbu}]} {$center_x < [$core xMax]} \
+            {incr center_x [expr {2 * $spacing_dbu}]} {
+        set near 0
+        foreach bank $banks {
+            lassign [lindex $bank 1] x0 y0 x1 y1
+            if {abs(($x0 + $x1) / 2 - $center_x) + abs(($y0 + $y1) / 2 - $center_y) < $spacing_dbu} {
+                set near 1
+            }
+        }
+        if {$near} {
+            incr merged
+            continue
+        }
+        if {![bank_try $center_x $center_y $spacing_dbu]} {
+            incr dropped
+        }
+    }
+}
+
+# cells of every bank, fixed, with their inputs on the bank's tie cell; the
+# gates are kept from repair, the flop only from the chains and the tree
+set spare_area 0.0
+set region_banks 0
+set number -1
+foreach bank $banks {
+    lassign $bank level box cells
+    lassign $box x
+    incr number
+    set net [odb::dbNet_create $block spare_${number}_low]
+    foreach cell $cells {
+        lassign $cell name master row offset
+        set y [lindex $row_levels [expr {$level + $row}]]
+        set orient [lindex [lindex [dict get $rows $y] 0] 2]
+        set inst [odb::dbInst_create $block $master [expr {$name eq "tie" ? "spare_${number}_tie" : "spare_${number}_$name"}]]
+        $inst setOrient $orient
+        $inst setLocation [expr {$x + $offset}] $y
+        $inst setPlacementStatus FIRM
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            if {$name eq "tie" ? [$iterm isOutputSignal] : [$iterm getIoType] eq "INPUT"} {
+                $iterm connect $net
+            }
+        }
+        if {![string match flop* $name]} {
+            $inst setDoNotTouch 1
+        }
+        set spare_area [expr {$spare_area + [master_area $master]}]
+    }
+    $net setDoNotTouch 1
+    if {[llength [lsearch -all -glob [lmap cell $cells {lindex $cell 0}] delay_*]] > $default_delays} {
+        incr region_banks
+    }
+}
+puts [format "floorplan: %d spare banks (%d at the foot of a gap, %d in the report unit), %.1f um2, %.2f%% of the cells;\
+    %d lattice points merged, %d with no place" [llength $banks] $foot $region_banks $spare_area \
+    [expr {100.0 * $spare_area / $cell_area}] $merged $dropped]
 
 write_db $::env(FLOW_OUTPUT).odb
 write_def $::env(FLOW_OUTPUT).def

@@ -2,6 +2,31 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set_routing_layers -signal $flow(min_signal_layer)-$flow(max_signal_layer) -clock $flow(clock_layers)
 
+# revision pairs
+# the open tie of each revision bit is moved beside the one that drives, so
+# that a change in metal swaps them over a short wire
+set block [ord::get_db_block]
+set pairs [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $flow(revision_pattern) $name] || ![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![regexp {g_revision\\?\[(\d+)\\?\]} $name -> bit]} {
+        error "place_detail: no bit in $name"
+    }
+    set output [lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]]
+    set role [expr {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1 ? "driver" : "open"}]
+    dict set pairs $bit $role $inst
+}
+dict for {bit pair} $pairs {
+    if {![dict exists $pair driver] || ![dict exists $pair open]} {
+        error "place_detail: revision bit $bit has no pair of one driving and one open tie"
+    }
+    set driver [dict get $pair driver]
+    lassign [$driver getLocation] x y
+    [dict get $pair open] setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+    [dict get $pair open] setPlacementStatus PLACED
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

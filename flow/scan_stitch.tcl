@@ -56,9 +56,11 @@ proc output_net {inst pin} {
 }
 
 # scan flops and their clocks
+# spare flops stay off the chains until a change in metal uses them
 set flops {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL" || [$inst findITerm SE] eq "NULL"} continue
+    if {[string match $flow(spare_pattern) [$inst getName]]} continue
     lassign [source_of [[$inst findITerm CLK] getNet]] kind clock
     if {$kind ne "port"} {
         error "scan_stitch: [$inst getName] has a clock that reaches no port"

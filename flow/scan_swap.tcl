@@ -11,6 +11,7 @@ set twins [dict create {*}$flow(scan_twins)]
 set swapped [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match $flow(spare_pattern) [$inst getName]]} continue
     if {![regexp {^(\w+)_ASAP7_75t_(\w+)$} [$master getName] -> base vt]} continue
     if {![dict exists $twins $base]} {
         if {[regexp {^(DFF|DHL|DLL|SDF)} $base]} {

@@ -46,6 +46,36 @@ set flow(supply_layers) {M8 M9}
 # placement
 set flow(place_density) 0.62
 
+# spare cells
+# one set of each kind for a change made in metal alone; a bank holds one
+# set, with more delay cells where pclk registers need about 120 ps of hold
+set flow(spare_kinds) {
+    nand2 NAND2x1_ASAP7_75t_L
+    nor2 NOR2x1_ASAP7_75t_L
+    inv INVx2_ASAP7_75t_L
+    ao21 AO21x1_ASAP7_75t_L
+    oa21 OA21x2_ASAP7_75t_L
+    ao22 AO22x1_ASAP7_75t_L
+    xor2 XOR2x1_ASAP7_75t_L
+    buffer BUFx4f_ASAP7_75t_L
+    flop SDFHx1_ASAP7_75t_L
+    tiehi TIEHIx1_ASAP7_75t_L
+    tielo TIELOx1_ASAP7_75t_L
+    delay HB4xp67_ASAP7_75t_L
+}
+set flow(spare_counts) {nand2 2 nor2 2 inv 2 ao21 1 oa21 1 ao22 1 xor2 1 buffer 1 flop 1 tiehi 1 tielo 1 delay 2}
+set flow(spare_region_delays) 4
+set flow(spare_tie) TIELOx1_ASAP7_75t_L
+set flow(spare_pattern) spare_*
+set flow(revision_pattern) *g_revision*
+
+# banks take this share of the netlist's cell area, on a diamond lattice
+# over the free core; the bank is a block of rows this many sites wide
+set flow(spare_share) 0.02
+set flow(spare_bank_sites) 36
+set flow(spare_reach) 20.0
+set flow(spare_mouth_depth) 4.0
+
 # scan
 set flow(scan_chains) 8
 set flow(scan_strip_height) 10.0
@@ -113,5 +143,10 @@ foreach vt {L SL} {
 }
 
 # eco
+# the extraction equals the sign-off's, but the router's timer, with both
+# corners loaded and its own register at the mean clock arrival, read hold at
+# ff 0.8 to 1.2 ps above the sign-off's on the same parasitics (4.0 against
+# 3.2 ps on release 1.2, 6.1 against 4.9 ps on the first layout with spares),
+# so the round aims 2 ps above the 5 ps margin
 set flow(eco_setup_margin) 5
-set flow(eco_hold_margin) 5
+set flow(eco_hold_margin) 7

@@ -343,9 +343,13 @@ foreach inst $macros {
 }
 
 # scan chains
+# spare flops are on no chain until a change in metal links them
 set scan_flops [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL"} {
+    if {[$inst findITerm SI] ne "NULL" && [string match $flow(spare_pattern) [$inst getName]]} {
+        incr spare_flops
+    } elseif {[$inst findITerm SI] ne "NULL"} {
         dict set scan_flops [$inst getName] 0
     }
 }
@@ -372,7 +376,7 @@ set unchained [llength [dict keys [dict filter $scan_flops value 0]]]
 set twice [llength [dict keys [dict filter $scan_flops script {name count} {expr {$count > 1}}]]]
 check [expr {![llength $broken]}] "eight chains from scan_in to scan_out [join $broken {; }]"
 check [expr {$unchained == 0 && $twice == 0 && [dict size $scan_flops] > 0}] \
-    "[dict size $scan_flops] scan flops, $unchained off every chain, $twice on more than one"
+    "[dict size $scan_flops] scan flops, $unchained off every chain, $twice on more than one ($spare_flops spare flops aside)"
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 check [expr {$spread <= 4}] "chain lengths $lengths"
 

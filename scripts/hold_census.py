@@ -13,6 +13,7 @@ DROPS = {
     "clock": "buffers on the clock network",
     "untimed": "buffers on no timed hold path",
     "margin": "buffers whose paths keep the margin without them",
+    "spare": "spare cells that no change uses",
 }
 # fields after the kind on each line of a session's rows
 FIELDS = {

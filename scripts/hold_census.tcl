@@ -144,6 +144,18 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {$filtered && ![dict exists $earlier $name]} continue
+    if {[string match $flow(spare_pattern) $name] && [regexp {^(HB|BUF|DLL|DHL)} $master]} {
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                incr loads [expr {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] - 1}]
+            }
+        }
+        if {$loads == 0} {
+            row drop spare $name $master
+            continue
+        }
+    }
     if {[regexp {^HB[1-4]xp67_} $master]} {
         lappend candidates [list $inst "delay cell" "" ""]
     } elseif {[regexp {^(DLL|DHL)} $master]} {
