@@ -98,17 +98,29 @@ $(POWER_DIR)/baseline.sha256: FORCE
 	@test -f $(POWER_BASELINE) || { echo "power: FAIL no baseline $(POWER_BASELINE) (make power-baseline)"; exit 1; }
 	$(call hash,$(POWER_BASELINE))
 
+# standard-cell limits
+# release 1.2's 8,604.07 um2 plus 1%, counted without the spare cells
+POWER_CELL_AREA_LIMIT_UM2 ?= 8690
+# release 1.2's 33.316 mW plus 1%, counted with the spare cells
+POWER_CELL_POWER_LIMIT_MW ?= 33.65
+
+$(POWER_DIR)/limits.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(POWER_CELL_AREA_LIMIT_UM2) $(POWER_CELL_POWER_LIMIT_MW)' | cmp -s - $@ 2>/dev/null \
+	  || echo '$(POWER_CELL_AREA_LIMIT_UM2) $(POWER_CELL_POWER_LIMIT_MW)' > $@
+
 $(POWER_DIR)/tables.rst: $(POWER_DIR)/signoff_units.tsv $(POWER_LOGS) $(POWER_DIR)/run.name scripts/power_report.py \
-  scripts/power_baseline.py $(POWER_DIR)/baseline.sha256
+  scripts/power_baseline.py $(POWER_DIR)/baseline.sha256 $(POWER_DIR)/limits.txt
 	@python3 scripts/power_report.py --run $(POWER_RUN) --signoff $(SIGNOFF_OUT) --netlist $(POWER_NETLIST) \
 	  --allowances signoff/txpm.limits.toml --folder $(POWER_DIR) --corners "$(POWER_CORNERS)" \
 	  --activities "$(POWER_ACTIVITIES)" --period-ns $(POWER_PERIOD_NS) --baseline $(POWER_BASELINE) \
+	  --area-limit-um2 $(POWER_CELL_AREA_LIMIT_UM2) --power-limit-mw $(POWER_CELL_POWER_LIMIT_MW) \
 	  --target power-report --output $@
 
-# release 1.1's standard cells by lane and unit
+# release 1.2's standard cells by lane and unit
 # this renews a committed file, so its build and sign-off run are named
 # here and never taken from FLOW_DIR and SIGNOFF_OUT, the current layout's
-BASELINE_RUN ?= release-1.1
+BASELINE_RUN ?= release-1.2
 
 power-baseline:
 	@test -n '$(BASELINE_FLOW)' -a -n '$(BASELINE_SIGNOFF)' \

@@ -14,7 +14,7 @@ LANES = 4
 COLUMNS = ["internal_w", "switching_w", "leakage_w", "total_w"]
 LANE_UNITS = ["peak", "log2", "target", "look-ahead minimum", "smoother", "antilog", "delay line", "gain",
               "histogram", "alarms", "block sum", "lane control"]
-BLOCK_UNITS = ["mean unit", "report unit", "clock tree", "top-level rest"]
+BLOCK_UNITS = ["mean unit", "report unit", "clock tree", "top-level rest", "spare cells"]
 
 # lane parts by the first name below g_lane[k].u_lane; the rest of a lane's
 # registers (input register, applied configuration, restart marks, clock
@@ -49,9 +49,12 @@ UNITS = [(lane, unit) for lane in range(LANES) for unit in LANE_UNITS] + [(None,
 BIT = {key: 1 << index for index, key in enumerate(UNITS)}
 TOP_REST = BIT[(None, "top-level rest")]
 CLOCK_TREE = (None, "clock tree")
+SPARE = (None, "spare cells")
 
 
 def owner(name):
+    if name.startswith("spare_"):
+        return SPARE
     match = LANE_NAME.match(name)
     if match:
         lane, part = int(match.group(1)), match.group(2)
@@ -219,7 +222,7 @@ def assign(ports, instances, directions):
             groups[name] = "combinational"
         if name in named:
             shares[name] = {named[name]: 1.0}
-            kinds[name] = "by name"
+            kinds[name] = "spare cells" if named[name] == SPARE else "by name"
         elif name in clock:
             shares[name] = {CLOCK_TREE: 1.0}
             kinds[name] = "clock tree"
