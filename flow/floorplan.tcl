@@ -481,19 +481,57 @@ proc bank_place {center_x center_y height radius in_channel} {
     return {}
 }
 
-# bank count from the share of the cell area; the diamond lattice puts every
-# point of the core within one spacing of a bank, and only its points on a
-# memory find no place, so the lattice spans the core without the memories
-set free_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
-dict for {role inst} $macros {
-    set box [$inst getBBox]
-    set free_area [expr {$free_area - [microns [expr {[$box dx] + 2 * $halo}]] * [microns [expr {[$box dy] + 2 * $halo}]]}]
+# lattice points, one spacing past the core on every side; a point outside
+# moves in to the edge, so that the corners are reached too
+proc lattice {spacing} {
+    global core
+    set points {}
+    for {set line 0} {[set y [expr {[$core yMin] - $spacing / 2 + $line * $spacing}]] < [$core yMax] + $spacing} {incr line} {
+        for {set x [expr {[$core xMin] - $spacing / 2 - ($line % 2) * $spacing}]} {$x < [$core xMax] + $spacing} \
+                {incr x [expr {2 * $spacing}]} {
+            lappend points [list $x $y]
+        }
+    }
+    return $points
 }
+
+# points that can find a place: within one spacing of the core, off the memories
+proc lattice_count {spacing} {
+    global core macros halo
+    set count 0
+    foreach point [lattice $spacing] {
+        lassign $point x y
+        set outside [expr {max([$core xMin] - $x, 0, $x - [$core xMax]) + max([$core yMin] - $y, 0, $y - [$core yMax])}]
+        if {$outside > $spacing} continue
+        set on_memory 0
+        dict for {role inst} $macros {
+            set box [$inst getBBox]
+            if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+                set on_memory 1
+            }
+        }
+        incr count [expr {!$on_memory}]
+    }
+    return $count
+}
+
+# bank count from the share of the cell area, and the widest spacing whose
+# lattice holds that many banks
 set wanted [expr {round($flow(spare_share) * $cell_area / $set_area)}]
-set spacing [expr {sqrt($free_area / (2.0 * $wanted))}]
-set spacing_dbu [expr {round($spacing * $dbu)}]
-puts [format "floorplan: %d spare banks wanted, %.2f um2 a set, %.0f um2 outside the memories, lattice %.2f um" \
-    $wanted $set_area $free_area $spacing]
+set low [expr {round(2.0 * $dbu)}]
+set high [expr {round($flow(spare_reach) * $dbu)}]
+while {$high - $low > $site_step} {
+    set middle [expr {($low + $high) / 2}]
+    if {[lattice_count $middle] > $wanted} {
+        set low $middle
+    } else {
+        set high $middle
+    }
+}
+set spacing_dbu $high
+set spacing [microns $spacing_dbu]
+puts [format "floorplan: %d spare banks wanted, %.2f um2 a set, lattice %.2f um with %d points" \
+    $wanted $set_area $spacing [lattice_count $spacing_dbu]]
 if {$spacing + [microns $bank_width] > $flow(spare_reach)} {
     error "floorplan: spare lattice of $spacing um leaves cells beyond $flow(spare_reach) um"
 }
@@ -522,17 +560,16 @@ proc bank_try {center_x center_y radius {in_channel 0}} {
     return 1
 }
 
-# one bank at the foot of each gap between memories, because the lattice can
-# reach the write and read cells deep in a gap only across the memory's
-# halo; where the pin channels fill a gap, the bank stands in a channel, at
-# the core edge and away from the pins' own rows
+# one bank low in each gap between memories, because the lattice can reach
+# the write and read cells deep in a gap only across the kept mouth; it stands
+# between the pin channels, or in one where the channels fill the gap
 set banks {}
 foreach gap $gaps {
     lassign $gap row left right low high
+    set open_low [expr {$low + ([dict get $sides $left] eq "east" ? $channel : $halo)}]
+    set open_high [expr {$high - ([dict get $sides $right] eq "west" ? $channel : $halo)}]
     set low [expr {$low + $halo}]
     set high [expr {$high - $halo}]
-    set open_low [expr {$low + ([dict get $sides $left] eq "east" ? $channel : 0)}]
-    set open_high [expr {$high - ([dict get $sides $right] eq "west" ? $channel : 0)}]
     set in_channel [expr {$open_high - $open_low < $bank_width}]
     if {!$in_channel} {
         set low $open_low
@@ -542,7 +579,8 @@ foreach gap $gaps {
         puts "floorplan: no room for a spare bank in the gap $left-$right"
         continue
     }
-    set center_y [expr {$row eq "south" ? [$core yMin] + 2 * $row_step : [$core yMax] - 2 * $row_step}]
+    set lift [expr {round($flow(spare_foot_lift) * $dbu) + 2 * $row_step}]
+    set center_y [expr {$row eq "south" ? [$core yMin] + $lift : [$core yMax] - $lift}]
     if {![bank_try [expr {($low + $high) / 2}] $center_y [expr {max(($high - $low) / 2, 4 * $row_step)}] $in_channel]} {
         puts "floorplan: no place for a spare bank at the foot of the gap $left-$right"
     } elseif {$in_channel} {
@@ -553,23 +591,21 @@ set foot [llength $banks]
 
 set dropped 0
 set merged 0
-for {set line 0} {[set center_y [expr {[$core yMin] + $spacing_dbu / 2 + $line * $spacing_dbu}]] < [$core yMax]} {incr line} {
-    for {set center_x [expr {[$core xMin] + $spacing_dbu / 2 + ($line % 2) * $spacing_dbu}]} {$center_x < [$core xMax]} \
-            {incr center_x [expr {2 * $spacing_dbu}]} {
-        set near 0
-        foreach bank $banks {
-            lassign [lindex $bank 1] x0 y0 x1 y1
-            if {abs(($x0 + $x1) / 2 - $center_x) + abs(($y0 + $y1) / 2 - $center_y) < $spacing_dbu} {
-                set near 1
-            }
+foreach point [lattice $spacing_dbu] {
+    lassign $point center_x center_y
+    set near 0
+    foreach bank $banks {
+        lassign [lindex $bank 1] x0 y0 x1 y1
+        if {abs(($x0 + $x1) / 2 - $center_x) + abs(($y0 + $y1) / 2 - $center_y) < $spacing_dbu} {
+            set near 1
         }
-        if {$near} {
-            incr merged
-            continue
-        }
-        if {![bank_try $center_x $center_y $spacing_dbu]} {
-            incr dropped
-        }
+    }
+    if {$near} {
+        incr merged
+        continue
+    }
+    if {![bank_try $center_x $center_y $spacing_dbu]} {
+        incr dropped
     }
 }
 

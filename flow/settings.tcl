@@ -76,6 +76,11 @@ set flow(spare_bank_sites) 36
 set flow(spare_reach) 20.0
 set flow(spare_mouth_depth) 4.0
 
+# a gap's own bank stands this far from the core edge, so that it reaches
+# the read-data cells by the edge and the write-data cells up to 14.5 um, and
+# leaves the top of the gap to the banks beyond its kept mouth
+set flow(spare_foot_lift) 8.0
+
 # scan
 set flow(scan_chains) 8
 set flow(scan_strip_height) 10.0
