@@ -67,7 +67,9 @@ foreach inst [$block getInsts] {
     }
     set id [$inst getId]
     set name [plain_name $inst]
-    if {[regexp {^g_lane\[(\d+)\]\.u_lane\.} $name -> lane]} {
+    if {[string match spare_* $name]} {
+        set unit($id) spare
+    } elseif {[regexp {^g_lane\[(\d+)\]\.u_lane\.} $name -> lane]} {
         set unit($id) "lane $lane"
     } elseif {[regexp {^(u_mean|u_report)\.} $name -> module]} {
         set unit($id) $module

@@ -10,6 +10,7 @@ units = [
     ("u_mean", 0x66CCEE, "mean unit"),
     ("u_report", 0xAA3377, "report unit"),
     ("other", 0xBBBBBB, "clock tree and top level"),
+    ("spare", 0x222222, "spares"),
 ]
 ink = 0x222222
 paper = 0xFFFFFF
