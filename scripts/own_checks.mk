@@ -9,11 +9,11 @@ OWN_SYNTH ?= $(FLOW_DIR)/1_synth.v
 OWN_TIMEOUT ?= 900
 
 OWN_CHECKS := scan-shift reset-x reset-x-netlist slvt-share sidechain-depth clock-tree smoother-slack scan-enable \
-  check-views check-floorplan-final hold-census
+  check-views check-floorplan-final hold-census spare-cells
 OWN_CASES := scan-shift-case reset-x-case macro-enable-case slvt-share-case sidechain-depth-case clock-tree-case smoother-slack-case \
-  scan-enable-case check-views-case hold-census-case
+  scan-enable-case check-views-case hold-census-case spare-cells-case
 
-.PHONY: own-checks $(OWN_CHECKS) $(OWN_CASES)
+.PHONY: own-checks spare-table $(OWN_CHECKS) $(OWN_CASES)
 
 # every check and case runs, one at a time, and the summary counts them
 own-checks:
@@ -142,3 +142,26 @@ scan-enable-case:
 	@$(MAKE) -s --no-print-directory $(SCAN_CASE_ROWS) OWN_LAYOUT=$(OWN_LAYOUT) || { echo "$@: FAIL cannot run"; exit 1; }
 	@$(call expect_failure,$(call clock_report,scan-enable,$@/$(layout_name)),$(OWN_DIR)/$@.log,\
 	  'pins of the tree over their slew limit')
+
+# spare cells and the revision field
+SPARE_LAYOUT ?= $(FLOW_DIR)/6_final.def
+SPARE_RUN ?= $(notdir $(SIGNOFF_OUT))
+spare_cells = python3 scripts/spare_cells.py $(1) --chains $(OWN_CHAINS)
+
+spare-cells:
+	@$(call spare_cells,$(SPARE_LAYOUT))
+
+spare-cells-case:
+	@mkdir -p $(OWN_DIR)/$@
+	@python3 tests/cases/spare_bank_removed.py $(SPARE_LAYOUT) $(OWN_DIR)/$@/bank_removed.def
+	@$(call expect_failure,$(call spare_cells,$(OWN_DIR)/$@/bank_removed.def),$(OWN_DIR)/$@/bank_removed.log,\
+	  'spare-cells: FAIL bank [0-9]* has none of its cells')
+	@python3 tests/cases/spare_output_loaded.py $(SPARE_LAYOUT) $(OWN_DIR)/$@/output_loaded.def
+	@$(call expect_failure,$(call spare_cells,$(OWN_DIR)/$@/output_loaded.def),$(OWN_DIR)/$@/output_loaded.log,\
+	  'spare-cells: FAIL spare_[0-9]*_inv_0 Y drives .* with 1 more pin')
+
+# renews the committed table from a layout that passes the check
+SPARE_TABLE ?= doc/spare_cells.rst
+
+spare-table: spare-cells
+	@python3 scripts/spare_table.py $(SPARE_LAYOUT) $(SPARE_TABLE) --run $(SPARE_RUN)
