@@ -300,7 +300,7 @@ doc/integration_pins.rst: $(call stamp,$(FLOW_DIR)/6_final.def scripts/pin_table
 DRC_RUNS ?= $(SIGNOFF_OUT)
 .PHONY: drc-windows
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_RUNS)
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(FLOW_DIR)/6_final.def $(DRC_RUNS)
 
 # hand-off views, closure and power reports
 -include scripts/views.mk

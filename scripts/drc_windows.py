@@ -10,9 +10,11 @@ outline touches (nearly) every shape.  It fails when a window GDS can't be read 
 shape, or when the count differs from the run's note.
 
 Run with the klayout module's Python:
-    $PYTHON_EXE scripts/drc_windows.py RUN_OUT_FOLDER [RUN_OUT_FOLDER ...]
+    $PYTHON_EXE scripts/drc_windows.py [--def FINAL_DEF] RUN_OUT_FOLDER [RUN_OUT_FOLDER ...]
 It prints one line a run: its folder, the count, and the windows as
-column.row (0.0 at the die's lower left corner), then the union.
+column.row (0.0 at the die's lower left corner), then the union.  With the
+final DEF, each window never judged is given with the share of its area that
+lies over a memory.
 """
 import glob
 import json
@@ -75,7 +77,48 @@ def windows(folder):
     return found
 
 
+# memory outlines in um from the DEF's components and the kit's macro LEFs
+def memories(def_path):
+    text = open(def_path).read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        raise SystemExit(f"drc_windows: {def_path} has no units or die area")
+    scale = float(units.group(1))
+    lefs = glob.glob(os.path.join(os.environ.get("PLATFORM_DIR", ""), "lef", "fake*.lef"))
+    sizes = {}
+    for lef in lefs:
+        for name, width, height in re.findall(r"^MACRO (\S+)\s*$.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", open(lef).read(), re.S | re.M):
+            sizes[name] = (float(width), float(height))
+    boxes = []
+    for name, master, x, y, orient in re.findall(
+            r"^\s*- (\S+) (fake\S+) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", text, re.M):
+        if master not in sizes:
+            raise SystemExit(f"drc_windows: no LEF size for {master} (set PLATFORM_DIR)")
+        width, height = sizes[master]
+        if orient in ("R90", "R270", "MXR90", "MYR90"):
+            width, height = height, width
+        boxes.append((int(x) / scale, int(y) / scale, int(x) / scale + width, int(y) / scale + height))
+    if len(boxes) != 9:
+        raise SystemExit(f"drc_windows: {def_path} places {len(boxes)} memories, not 9")
+    die_box = tuple(int(value) / scale for value in die.groups())
+    return die_box, boxes
+
+
+def memory_share(column, row, die_box, boxes):
+    width = (die_box[2] - die_box[0]) / COLUMNS
+    height = (die_box[3] - die_box[1]) / ROWS
+    left, bottom = die_box[0] + column * width, die_box[1] + row * height
+    covered = 0.0
+    for x0, y0, x1, y1 in boxes:
+        covered += max(0.0, min(x1, left + width) - max(x0, left)) * max(0.0, min(y1, bottom + height) - max(y0, bottom))
+    return covered / (width * height)
+
+
 def main(folders):
+    def_path = None
+    if folders and folders[0] == "--def":
+        def_path, folders = folders[1], folders[2:]
     union = set()
     for folder in folders:
         found = windows(folder)
@@ -86,6 +129,12 @@ def main(folders):
     print(f"union: {len(union)} of {COLUMNS * ROWS} windows judged; never judged: {len(never)}")
     if never:
         print("never judged: " + " ".join(f"{c}.{r}" for c, r in never))
+    if never and def_path:
+        die_box, boxes = memories(def_path)
+        shares = [memory_share(c, r, die_box, boxes) for c, r in never]
+        print("never judged, share over a memory: "
+              + " ".join(f"{c}.{r} {100 * share:.0f}%" for (c, r), share in zip(never, shares)))
+        print(f"never judged and at least half over a memory: {sum(share >= 0.5 for share in shares)}")
 
 
 if __name__ == "__main__":
