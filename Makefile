@@ -17,7 +17,7 @@ STAMPS := $(FLOW_DIR)/stamps
 
 .PHONY: synth floorplan place cts route gds final image signoff ci-flow flow-check check-floorplan check-floorplan-case \
   check-floorplan-lockup-case check-floorplan-first-stage-case check-floorplan-lockup-first-stage-case \
-  check-floorplan-final FORCE
+  check-floorplan-pclk-end-case check-floorplan-final FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -30,7 +30,7 @@ gds: $(FLOW_DIR)/6_final.gds
 final: $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.spef $(FLOW_DIR)/6_final_report.log
 image: $(FLOW_DIR)/layout_doc.png
 ci-flow: flow-check check-floorplan check-floorplan-case check-floorplan-lockup-case check-floorplan-first-stage-case \
-  check-floorplan-lockup-first-stage-case
+  check-floorplan-lockup-first-stage-case check-floorplan-pclk-end-case
 
 # content stamps
 # a stamp is rewritten only when the hash of its inputs changes, so a stage
@@ -244,6 +244,16 @@ check-floorplan-first-stage-case: $(CHECK_DEF)
 	@grep -q 'FAIL.*chain [0-7] ends on the first stage' $(CHECK_LOG_DIR)/check_first_stage_case.log \
 	  && grep -q '^check_floorplan: 1 failed' $(CHECK_LOG_DIR)/check_first_stage_case.log \
 	  || { grep '^check_floorplan: FAIL' $(CHECK_LOG_DIR)/check_first_stage_case.log || tail -20 $(CHECK_LOG_DIR)/check_first_stage_case.log; exit 1; }
+	@echo "$@: fails as it must"
+
+# a pclk flop moved to a chain's end also adds a change of clock tree with no
+# lockup latch, so the case asks for its own failure, not for that one alone
+check-floorplan-pclk-end-case: $(CHECK_DEF)
+	@mkdir -p $(CHECK_LOG_DIR)
+	@if $(call check_floorplan,tests/cases/floorplan_chain_ends_on_pclk.tcl) > $(CHECK_LOG_DIR)/check_pclk_end_case.log 2>&1; then \
+	  echo "$@: the check passed a chain that ends on a pclk flop"; exit 1; fi
+	@grep -q 'FAIL  every chain ends on a flop of the clk tree chain [0-7] ends on' $(CHECK_LOG_DIR)/check_pclk_end_case.log \
+	  || { grep '^check_floorplan: FAIL' $(CHECK_LOG_DIR)/check_pclk_end_case.log || tail -20 $(CHECK_LOG_DIR)/check_pclk_end_case.log; exit 1; }
 	@echo "$@: fails as it must"
 
 check-floorplan-lockup-first-stage-case: $(CHECK_DEF)

@@ -181,6 +181,27 @@ foreach key $keys {
 # chains of equal length, cut from the sequence
 set chains $flow(scan_chains)
 set total [llength $sequence]
+
+# the pclk run moves to the middle of the chain that holds most of it, since
+# the scan outputs are timed on clk and a pclk flop at a chain's end would
+# reach one with no synchronizer
+set pclk_places [lsearch -all -index 1 $sequence pclk]
+set first [lindex $pclk_places 0]
+set last [lindex $pclk_places end]
+if {[llength $pclk_places] != $last - $first + 1} {
+    error "scan_stitch: the pclk flops are not one run"
+}
+set chain [expr {(($first + $last) / 2) * $chains / $total}]
+set chain_start [expr {$chain * $total / $chains}]
+set chain_end [expr {($chain + 1) * $total / $chains}]
+if {$last - $first + 1 > $chain_end - $chain_start - 2} {
+    error "scan_stitch: [llength $pclk_places] pclk flops do not fit inside one chain"
+}
+set run [lrange $sequence $first $last]
+set sequence [lreplace $sequence $first $last]
+set start [expr {$chain_start + ($chain_end - $chain_start - [llength $run]) / 2}]
+set sequence [linsert $sequence $start {*}$run]
+puts "scan_stitch: [llength $run] pclk flops in the middle of chain $chain"
 set orders {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set order [lrange $sequence [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]

@@ -188,7 +188,10 @@ check [expr {$flow(scan_chains) == 8}] "$flow(scan_chains) scan chains set"
 set aspect [expr {$die_width / $die_height}]
 check [expr {abs($aspect - 1.5) < 0.005}] [format "die %.2f x %.2f um, aspect %.4f, long edges north and south" \
     $die_width $die_height $aspect]
+# the 56% bar is the netlist's, fixed at RTL freeze; the spare banks come on
+# top of it by design and are counted apart
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -197,13 +200,17 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
+    } elseif {[string match $flow(spare_pattern) [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
     } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] && ![$inst isPhysicalOnly]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set figures [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-    $utilization $cell_area $macro_area $core_area]
+set figures [format "utilization %.1f%% without the spare cells, %.1f%% with them\
+    (cells %.0f um2, spare cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    $utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}] \
+    $cell_area $spare_area $macro_area $core_area]
 if {$stage eq "floorplan"} {
     check [expr {abs($utilization - 56.0) <= 1.0}] $figures
 } else {
@@ -413,6 +420,19 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 check [expr {![llength $bad_ends]}] "no chain ends on a synchronizer's first stage, and none feeds a lockup latch\
     ($first_stages first stages) [join $bad_ends {; }]"
+
+# the scan outputs are timed on clk, so a pclk flop at a chain's end would
+# reach one with no synchronizer
+set pclk_ends {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set flops [lsearch -all -inline -index 0 [lindex $chains $chain] flop]
+    if {![llength $flops]} continue
+    set last [lindex $flops end 1]
+    if {[clock_port $last] ne "clk"} {
+        lappend pclk_ends "chain $chain ends on [$last getName], clocked from [clock_port $last]"
+    }
+}
+check [expr {![llength $pclk_ends]}] "every chain ends on a flop of the clk tree [join $pclk_ends {; }]"
 
 # lockup latches
 # every change of clock tree needs a latch on the clock of the launching flop
