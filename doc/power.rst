@@ -95,18 +95,18 @@ memories draw about the same power whatever the stream does, while the delay
 line and the side chain follow the beats. Every row that holds a memory is an
 estimate.
 
-Standard cells against release 1.1
+Standard cells against release 1.2
 ----------------------------------
 
 The table below sets the standard cells of this layout beside those of
-release 1.1 by unit, with the lanes summed and the units split as above. Area
+release 1.2 by unit, with the lanes summed and the units split as above. Area
 is counted as sign-off's ``cell_area_um2`` counts it, without fill, decap, tap
 cells and memories, and power leaves out the memories and their allowance.
-Most of the area saved is that of the hold cells which repair added to release
-1.1 and which were taken back at their causes (*hold-01: hold cells taken back
-at their causes*, Census). The power falls less than the area, because the
-delay cells drew little power and the new chain order changed the wire that
-the flops' outputs drive.
+The spare cells are a unit of their own, owned by name and never shared into
+a lane. Their outputs are open and their inputs tied, so they draw leakage
+alone. The limits of release 1.3 are release 1.2's figures plus 1%: at most
+8,690 um2 of standard cells without the spares, and at most 33.65 mW with
+them. The power report fails above either.
 
 .. include:: power_tables.rst
    :start-after: .. part: cells
@@ -186,7 +186,7 @@ that stops early, a pin share below 95%, a split that does not add up to the
 sign-off total and a unit that only one side of the standard-cell table holds
 all fail the target.
 
-Release 1.1's side of the standard-cell table is read from
+Release 1.2's side of the standard-cell table is read from
 ``doc/power_baseline.tsv``. ``make power-baseline`` writes it from the build
 and sign-off run named by ``BASELINE_FLOW`` and ``BASELINE_SIGNOFF``, and
 fails unless its totals give that run's placed cells, ``cell_area_um2`` and
