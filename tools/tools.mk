@@ -7,6 +7,9 @@ PNR ?= laypnr
 PNR_THREADS ?= 4
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -exit
 
+# hand-off timing models
+VIEWS_HOOKS = tools/views_hooks.tcl
+
 # chip-level trial
 TRIAL_SYNTH_RUN = $(SYNTH) tools/trial_synth.tcl
 TRIAL_HOOKS = tools/trial_hooks.tcl
