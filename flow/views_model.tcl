@@ -22,6 +22,7 @@ foreach macro $flow(macro_masters) {
 # the constraints are the block's func view without set_driving_cell, since
 # a driver on the clock ports would be counted into every arc
 read_db $::env(VIEWS_INPUT)
+source $::env(VIEWS_HOOKS)
 read_sdc $::env(VIEWS_SDC)
 source $platform/setRC.tcl
 read_spef $::env(VIEWS_SPEF)

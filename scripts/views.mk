@@ -97,8 +97,8 @@ $(VIEWS_WORK)/model_func.sdc: $(VIEWS_DIR)/txpm_func.sdc $(VIEWS_RECIPES)
 $(call views_stamp,$(VIEWS_WORK)/model_func.sdc): $(VIEWS_WORK)/model_func.sdc
 
 $(VIEWS_CORNERS:%=$(VIEWS_WORK)/txpm_%.lib): $(VIEWS_WORK)/txpm_%.lib: $(call views_stamp,$(VIEWS_LAYOUT) $(VIEWS_SPEF) \
-  $(VIEWS_WORK)/model_func.sdc flow/views_model.tcl flow/settings.tcl) $(VIEWS_MACROS) $(VIEWS_RECIPES)
-	$(call views_session,VIEWS_INPUT=$(VIEWS_LAYOUT) VIEWS_MACROS=$(FLOW_DIR)/views VIEWS_SPEF=$(VIEWS_SPEF) \
+  $(VIEWS_WORK)/model_func.sdc flow/views_model.tcl flow/settings.tcl $(VIEWS_HOOKS)) $(VIEWS_MACROS) $(VIEWS_RECIPES)
+	$(call views_session,VIEWS_INPUT=$(VIEWS_LAYOUT) VIEWS_MACROS=$(FLOW_DIR)/views VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_HOOKS=$(VIEWS_HOOKS) \
 	  VIEWS_SDC=$(VIEWS_WORK)/model_func.sdc VIEWS_CORNER=$* VIEWS_OUTPUT=$@,flow/views_model.tcl,$(basename $@))
 	@test -s $@
 
