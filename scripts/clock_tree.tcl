@@ -146,9 +146,27 @@ if {$routed} {
     set spef [file rootname [file rootname $::env(OWN_REPORT)]].spef
     write_spef $spef
     read_spef $spef
-    with_output_to_variable annotation {report_parasitic_annotation}
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    # a driver whose output is open, as every spare cell's is, has no wire to
+    # annotate, so only drivers with a load count
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
         error "clock_tree: no parasitic annotation report"
+    }
+    set unannotated 0
+    set open_outputs 0
+    foreach line [lrange [split [string trim $annotation] \n] 1 end] {
+        if {[regexp {^Found \d+ partially unannotated drivers} $line]} continue
+        set pin [get_pins -quiet [string trim $line]]
+        set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
+        if {[llength $pin] && ($net in {"" NULL}
+                || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+            incr open_outputs
+        } else {
+            incr unannotated
+        }
+    }
+    if {$unannotated + $open_outputs != $listed} {
+        error "clock_tree: read $unannotated + $open_outputs of $listed unannotated drivers"
     }
     set drivers [llength [get_nets -hierarchical *]]
     if {$unannotated > 0.01 * $drivers} {

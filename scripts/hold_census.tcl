@@ -48,7 +48,13 @@ set_propagated_clock [all_clocks]
 suppress_message STA 1010
 
 # registers that see no rising clock
-set clock_pins [all_registers -clock_pins]
+# the spare flops take no clock until a change in metal uses them
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {![string match $flow(spare_pattern) [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend clock_pins $pin
+    }
+}
 set unclocked 0
 foreach pin $clock_pins {
     set arrival [get_property $pin arrival_max_rise]
