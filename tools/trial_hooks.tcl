@@ -11,3 +11,9 @@ proc trial_clock_tree {args} {
 proc trial_wiring_faults {} {
     return [check_wiring -verbose]
 }
+
+# each input of a gate is timed alone, as the sign-off's timer and the
+# block's timing models take it, also where two inputs carry one signal
+proc trial_timing_rules {} {
+    set_joint_inputs 0
+}
