@@ -35,6 +35,12 @@ link_design txpm_trial
 set instances [lsort -dictionary [lmap cell [get_cells u_txpm_*] {get_full_name $cell}]]
 row instances [llength $instances]
 
+# the router's sessions take the sign-off's delay rules, which the models
+# were written with
+if {[info exists ::env(TRIAL_HOOKS)]} {
+    source $::env(TRIAL_HOOKS)
+    trial_timing_rules
+}
 read_sdc $::env(TRIAL_SDC)
 set_propagated_clock [all_clocks]
 

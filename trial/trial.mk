@@ -92,12 +92,12 @@ trial-flat: $(TRIAL_MACRO_VIEWS)
 	  $(call trial_session,$(TRIAL_DIR)/run,model_in_router_$${mode}_$$corner,TRIAL_CORNER=$$corner TRIAL_MODE=$$mode \
 	    TRIAL_SDC=trial/txpm_trial_$$mode.sdc TRIAL_NETLIST=$(TRIAL_DIR)/run/txpm_trial.v \
 	    TRIAL_SPEF=$(TRIAL_DIR)/run/txpm_trial.spef TRIAL_VIEWS=views \
-	    TRIAL_OUTPUT=$(TRIAL_DIR)/run/model_in_router_$${mode}_$$corner.tsv,$(PNR_RUN) trial/timing.tcl); \
+	    TRIAL_HOOKS=$(TRIAL_HOOKS) TRIAL_OUTPUT=$(TRIAL_DIR)/run/model_in_router_$${mode}_$$corner.tsv,$(PNR_RUN) trial/timing.tcl); \
 	  $(call trial_session,$(TRIAL_DIR)/run,flat_$${mode}_$$corner,TRIAL_CORNER=$$corner TRIAL_MODE=$$mode \
 	    TRIAL_SDC=trial/txpm_trial_$$mode.sdc TRIAL_NETLIST=$(TRIAL_DIR)/run/txpm_trial.v \
 	    TRIAL_SPEF=$(TRIAL_DIR)/run/txpm_trial.spef TRIAL_MACROS=$(TRIAL_MACROS) \
 	    TRIAL_BLOCK_NETLIST=$(TRIAL_BLOCK_NETLIST) TRIAL_BLOCK_SPEF=$(TRIAL_BLOCK_SPEF) \
-	    TRIAL_OUTPUT=$(TRIAL_DIR)/run/flat_$${mode}_$$corner.tsv,$(PNR_RUN) trial/timing.tcl); done; done
+	    TRIAL_HOOKS=$(TRIAL_HOOKS) TRIAL_OUTPUT=$(TRIAL_DIR)/run/flat_$${mode}_$$corner.tsv,$(PNR_RUN) trial/timing.tcl); done; done
 	@python3 -B trial/trial_report.py report --work $(TRIAL_DIR)/run --settings trial/settings.tcl --flat
 
 # picture of the trial's layout
