@@ -96,10 +96,10 @@ a driving cell counted into the arcs adds 10.6 ps at FF, a missing derate
 moves a 226 ps clock-to-output arc by 11 ps, and the other corner's model is
 off by more than 100 ps. The tolerance of 4 ps lies above the boundary error
 and below half the smallest fault. On the final layout the worst differences
-were 1.6 ps (setup) and 1.0 ps (hold) at SS, and 1.8 ps and 1.4 ps at FF, the
-same with ``scan_en`` free in ``shift`` (``make check-views`` on the final
-layout of run signoff-05). In the chip-level trial the same models agreed with
-the flat timing of four instances within 2.9 ps (see
+were 1.38 ps (setup) and 0.79 ps (hold) at SS, and 1.23 ps and 0.91 ps at FF,
+the same with ``scan_en`` free in ``shift`` (``make check-views`` on the final
+layout of run signoff-06). In the chip-level trial the same models agreed with
+the flat timing of four instances within 1.6 ps (see
 `Arrangement in the chip`_).
 
 Outline and pins
@@ -132,7 +132,7 @@ Bumps of one rail are then 43.2 um apart in both directions, and 30.5 um from
 the nearest bump of the other rail. Each 24 um pad lands on the M9 straps of
 its net beneath it, so 12 VDD and 15 VSS bumps fall on the die. With those
 bumps as sources, the static drop on the sustained workload was 0.69% on VDD
-and 0.75% on VSS in run signoff-05, against 2% for each rail. A chip whose
+and 0.75% on VSS in run signoff-06, against 2% for each rail. A chip whose
 bumps stand elsewhere must repeat the analysis, and the block's drop adds to
 the chip's own.
 
@@ -149,27 +149,27 @@ Clocks
    * - ``clk``
      - 0.889 ns
      - 27 ps, 10 ps
-     - 205.7 ps, 153.2 ps, 125.6 ps (144.2 to 219.3 ps over the registers at SS)
+     - 210.7 ps, 156.6 ps, 128.2 ps (136.9 to 220.3 ps over the registers at SS)
    * - ``pclk``
      - 5.0 ns
      - 150 ps, 150 ps
-     - 210.4 ps, 158.4 ps, 130.6 ps (198.0 to 220.2 ps at SS)
+     - 209.6 ps, 157.1 ps, 129.0 ps (199.4 to 222.3 ps at SS)
 
 The insertion delays are the mean arrivals at the registers' clock pins, with
 the final parasitics and a BUFx4 cell driving the clock port, from
-``make clock-tree`` on the final layout of run signoff-05. The ``clk`` range
+``make clock-tree`` on the final layout of run signoff-06. The ``clk`` range
 includes the memories' clock pins, which are clocked earlier on purpose
-(specification, section "Hold closure"): the earliest is lane 1's histogram
-at 144.2 ps, and every flop arrives at 180.8 ps or later. The Liberty models
-carry the same clock paths inside their arcs, from an ideal edge at the
-block's pin, so the chip's own driver adds its delay on top. The flow's own
-timer gives ``clk`` 190.2 ps at SS and 116.7 ps at FF. The chip should
-balance its tree with the Liberty models in its own timing, not with either
-figure; the chip-level trial shows how (see `Arrangement in the chip`_).
-``clk`` and ``pclk`` are
-asynchronous in mode ``func``. Every crossing between them inside the block is
-bounded by one ``clk`` period and has no hold check. In mode ``shift`` both
-ports take the tester's scan clock at 100 MHz, in phase.
+(specification, section "Hold closure"): the earliest is lane 1's histogram at
+136.9 ps, and every flop arrives at 195.3 ps or later. The
+Liberty models carry the same clock paths inside their arcs, from an ideal
+edge at the block's pin, so the chip's own driver adds its delay on top. On
+the layout of run signoff-06 the flow's own timer gives ``clk`` 193.7 ps at SS
+and 118.7 ps at FF. The chip should balance its tree with the Liberty models
+in its own timing, not with either figure; the chip-level trial shows how (see
+`Arrangement in the chip`_). ``clk`` and ``pclk`` are asynchronous in mode
+``func``. Every crossing between them inside the block is bounded by one
+``clk`` period and has no hold check. In mode ``shift`` both ports take the
+tester's scan clock at 100 MHz, in phase.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -248,10 +248,15 @@ own constraints at SS and FF and holds every port's slack within 2 ps, and
 within 3 ps for the ports of a shift reference. A buffer rarely matches the
 constraints' register in early and late arrival alike, because its clock path
 holds another mix of cells and wire under the 5% derate, and a shift reference
-must stand ahead of every gate. On the final layout the ``func`` reference
-lies 0.30 ps from that register and the ``shift`` one 1.91 ps, and the worst
-differences were 0.53 ps (hold at FF) in ``func`` and 2.11 ps (setup at SS) in
-``shift`` (``make check-views`` on the final layout of run signoff-05).
+must stand ahead of every gate. On the final layout the ``clk`` references
+lie 0.19 ps (``func``) and 2.39 ps (``shift``) from that register and the
+``pclk`` ones 1.79 ps and 4.96 ps, and the worst differences were 1.79 ps (hold
+at SS) in ``func`` and 4.96 ps (setup at SS) in ``shift`` (``make check-views``
+on the final layout of run signoff-06). The ``shift`` figure is over the 3 ps
+tolerance, so the check fails on the ``shift`` SDC. It comes from
+``pclk_shift_reference`` and moves the setup slack at SS of all 88 ports timed
+on ``pclk`` (the APB ports and ``presetn``), while at FF ``shift`` agrees within
+1.53 ps (see `Open items`_).
 
 Resets
 ------
@@ -277,7 +282,10 @@ release needs no timing from the chip beyond the bound above.
 Scan
 ----
 
-Every flop is on one of eight chains. The chains take the flops by clock-gate
+Every flop of the design is on one of eight chains. The 104 spare flops
+(see `Spare cells`_) are scan flops as well but are on no chain, because they
+hold no state and take no clock until a change uses one (specification,
+section "Spare cells"). The chains take the flops by clock-gate
 domain and, within a domain, leaf buffer by leaf buffer from the latest clock
 arrival to the earliest (specification, section "Scan and threshold
 voltage"). Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` on the south
@@ -292,29 +300,29 @@ edge and shifts with ``scan_en`` at 1 and both clock ports on the scan clock at
      - ``clk`` flops
      - ``pclk`` flops
      - lockup latches
-   * - 0, 1, 3, 4, 6
+   * - 0, 1, 4, 6
      - 1,319 each
      - all
      - 0
      - 0
-   * - 2, 7
+   * - 2, 5, 7
      - 1,320 each
      - all
      - 0
      - 0
-   * - 5
-     - 1,320
-     - 552
+   * - 3
+     - 1,319
+     - 551
      - 768
      - 2
 
 The chains hold 10,555 flops in all. The scan flops of the kit have only an
 inverted output, so a chain passes a bit inverted or true depending on its
 length: chains 2, 5 and 7 pass it true, the others inverted
-(``make scan-shift``, run release-1.2).
+(``make scan-shift``, run signoff-06).
 
 A chain that passes from the ``clk`` tree to the ``pclk`` tree or back has a
-lockup latch (``scan_lockup_*``) there. Every ``pclk`` flop is on chain 5,
+lockup latch (``scan_lockup_*``) there. Every ``pclk`` flop is on chain 3,
 which holds the block's two lockup latches. The order of the chains is
 recorded in ``4_1_cts.chains`` beside the layout, one line a flop or latch.
 
@@ -333,22 +341,80 @@ released, under its outside budget of 3.0 ns from the mean clock arrival:
      - hold slack
      - worst slew on the tree
    * - SS
-     - +6,468 ps (a clock gate's test enable, 3,502 ps after the edge)
-     - +125 ps
-     - 173 ps (limit 320 ps)
+     - +6,468 ps (a clock gate's test enable, 3,519 ps after the edge)
+     - +163 ps
+     - 213 ps (limit 320 ps)
    * - TT
-     - +6,592 ps
-     - +104 ps
-     - 152 ps
+     - +6,589 ps
+     - +128 ps
+     - 203 ps
    * - FF
-     - +6,668 ps
-     - +75 ps
-     - 150 ps
+     - +6,647 ps
+     - +110 ps
+     - 201 ps
 
+The table gives the figures of ``make scan-enable`` on the final layout of run
+signoff-06.
 Both edges are timed, so the change from shift to capture and back each
 reach every scan enable within the shift period, and the tree keeps the
 slew, load and fanout limits. The Liberty models carry the same path as
 setup and hold arcs of ``scan_en``.
+
+Spare cells
+-----------
+
+The layout carries 104 banks of spare cells for a change made in metal alone
+(specification, section "Spare cells"). Each bank holds one set of the kinds
+below, all LVT, and a TIELOx1 (``spare_<bank>_tie``) whose net
+``spare_<bank>_low`` ties every spare input of the bank. Every spare output is
+open. The spares are named ``spare_<bank>_<kind>_<index>``, are fixed in
+place, and take no part in timing. Banks in the report unit's region hold four
+delay cells, the others two.
+
+.. include:: spare_cells.rst
+   :start-after: .. part: kinds
+   :end-before: .. part: banks
+
+To use a spare, its input pins are cut from the bank's tie net and joined to
+the logic in metal, and its output is joined to the loads. Inputs that the new
+function leaves unused stay on the tie net, or move to the bank's spare
+``tiehi`` where they must be 1. A spare is released again by joining its inputs
+back to the tie net and opening its output. The spare gates are dont_touch in
+the flow, so the repairs never resize them, and a change must meet the same
+limits as the rest, hold at FF included. A new or changed ``pclk`` register
+bit needs about 120 ps of hold delay at FF, three to four of the bank's
+HB4xp67 in series on its data input; a ``clk`` path needs one or two at most.
+The hold census counts a spare once its output drives a load.
+
+A spare flop is an SDFHx1 with its ``CLK``, ``D``, ``SI`` and ``SE`` tied low.
+When a change uses it, its clock comes from a leaf buffer of the gate domain
+whose registers it extends (the free-running ``clk`` tree, a lane's or the
+report unit's gated branch, or the ``pclk`` tree), joined to the nearest leaf
+net of that domain, and its ``SE`` from the nearest ``scan_en`` leaf. It then
+joins the nearest chain between two flops of the same domain: the link into
+it is cut from the chain and led through the spare's ``SI`` and ``QN``, with a
+spare delay cell on the link where its hold at FF needs one, and the chain
+record is renewed so that the scan shift simulation follows the new order.
+Note that ``QN`` inverts, so the chain's polarity changes. Where no such link
+can be made, the flop stays off the chains and is listed as an unscanned flop,
+with its reason, in the change's record.
+
+.. include:: spare_cells.rst
+   :start-after: .. part: banks
+   :end-before: .. part: end
+
+Revision
+~~~~~~~~
+
+``ID[15:8]``, the revision, comes from eight tie-cell pairs in the report
+unit, ``u_report.u_apb.g_revision[<bit>].u_revision``. In each pair one cell
+drives the bit into the read multiplexer and the other, of the other value,
+stands beside it with its output open. The revision of this layout is 1, so
+bit 0 is driven by its TIEHIx1 (``g_high.u_high``) and bits 1 to 7 by their
+TIELOx1 (``g_low.u_low``). A new revision is set by moving each changed bit's
+net from its driving cell to the other cell of the pair, a few micrometres
+away, in metal. ``make spare-cells`` reads the revision back from the final
+DEF and holds each pair within 5 um.
 
 Arrangement in the chip
 -----------------------
@@ -394,8 +460,8 @@ not launch before the block's registers see the edge, which is one insertion
 delay (see `Clocks`_) after the block's clock pin. In the trial the tree
 builder gave the launching banks about 0.7 of the latency that it was asked
 for, and three delay buffers on each of their clock nets took them to
-207 ps at SS and 131 ps at FF after the instances' ``clk`` pins; the
-capturing banks stand 36 ps and 23 ps after them. Pads on the chip's Pad
+182 ps at SS and 118 ps at FF after the instances' ``clk`` pins; the
+capturing banks stand 43 ps and 27 ps after them. Pads on the chip's Pad
 layer, 24 um across on the bump grid, join each instance's M9 supply pins by
 V9 arrays, and the trial's check found all 108 supply ports of the four
 instances joined.
@@ -409,40 +475,42 @@ instances joined.
      - outside minimum at SS, FF
    * - stream in
      - 311 ps
-     - 162.2 ps, 95.7 ps
-     - +29.2 ps, +7.3 ps
+     - 109.2 ps, 57.8 ps
+     - +22.4 ps, +11.1 ps
    * - stream out
      - 356 ps
-     - 186.4 ps, 119.6 ps
-     - +65.4 ps, +46.9 ps
+     - 182.4 ps, 111.6 ps
+     - +77.2 ps, +57.3 ps
    * - alarms
      - 444 ps
-     - 137.4 ps, 96.3 ps
-     - +82.8 ps, +58.3 ps
+     - 133.3 ps, 90.5 ps
+     - +91.7 ps, +62.6 ps
    * - APB in
      - 2.0 ns
-     - 830.6 ps, 456.4 ps
-     - +127.3 ps, +64.7 ps
+     - 859.4 ps, 477.9 ps
+     - +166.2 ps, +87.7 ps
    * - APB out
      - 2.0 ns
-     - 634.2 ps, 378.0 ps
-     - +208.2 ps, +122.7 ps
+     - 645.8 ps, 377.9 ps
+     - +166.9 ps, +96.3 ps
    * - scan in, out and ``scan_en`` in shift
      - 3.0 ns
-     - 833.8 ps, 908.2 ps at most
-     - +24.5 ps at least
+     - 886.5 ps, 943.1 ps at most
+     - +29.4 ps at least
 
 The outside delay is counted from the clock edge at the block's registers, as
 the budgets are. With the real neighbour and tree, the stream inputs' hold
-slack is +85.2 ps at SS and +24.5 ps at FF, where the block alone, with an
+slack is +60.6 ps at SS and +28.3 ps at FF, where the block alone, with an
 outside minimum of 0, has a few picoseconds (see `Open items`_). The top
 timed with each instance flat, from its final netlist and extraction, agreed
-with the Liberty-based timing within 2.9 ps at SS and 2.3 ps at FF on every
+with the Liberty-based timing within 1.6 ps at SS and 1.3 ps at FF on every
 port (``make trial-flat``). That needs a timer that joins each instance's
 extraction to the top's at the instance pins: the open timer, given the
 extractions read under each instance's path, left those nets partly
-unannotated and was up to 100 ps off. The figures come from ``make trial``
-and ``make trial-flat`` on commit cf4a00c.
+unannotated and was up to 100 ps off. Both sides time each input of a gate
+alone, as the sign-off's timer and the models do. The figures come from
+``make trial`` and ``make trial-flat`` on the views of the layout of run
+signoff-06 (commit 32c8ccf).
 
 Routing and keep-outs
 ---------------------
@@ -507,18 +575,21 @@ target.
   layout, and their timing, power and pin drop must be confirmed with real
   views.
 - The DRC deck of the sign-off judges a sample of the die's 216 windows of
-  9.65 um in each run. The windows judged on the layouts of releases 1.0 and
-  1.1 do not carry over to this layout, and ``runs/release-1.2.rst`` gives
-  those judged on it.
+  9.65 um in each run. The windows judged on the layouts of releases 1.0 to
+  1.2 do not carry over to this layout, and those judged on it are not yet
+  counted, because the release run of release 1.3 and its further draws have
+  not been run.
 - The block alone has a few picoseconds of hold slack at FF on ``s_axis_tdata`` into
   the lanes' input registers, with an outside minimum of 0. In the trial, with
-  the neighbour clocked as above, it was +24.5 ps; a chip that clocks the
+  the neighbour clocked as above, it was +28.3 ps; a chip that clocks the
   crest-factor reduction registers earlier than the block's must time the
   stream inputs with its own tree.
 - In ``shift`` the hand-off SDC counts from buffers ahead of the clock gates,
-  1.9 ps from the register that the block's own constraints count from, so
-  the hand-off budgets agree with the block's own within 2.2 ps there, not
-  1 ps; in ``func`` they agree within 0.6 ps.
+  and ``pclk_shift_reference`` stands 4.96 ps from the register that the
+  block's own constraints count from, so the hand-off budgets of the ``pclk``
+  ports agree with the block's own only within 4.96 ps at SS, over the 3 ps
+  tolerance of ``make check-views``, which fails on the ``shift`` SDC. In
+  ``func`` they agree within 1.79 ps.
 - Flat timing of a chip with the block's netlist needs a timer that joins
   the block's extraction to the chip's at the block's pins; the open timer
   did not (see `Arrangement in the chip`_).

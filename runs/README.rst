@@ -176,6 +176,26 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - 0
      - 0
      - 58.9% (8,604 um2)
+   * - ``spare-01``
+     - e427092 to a46b21e
+     - four layouts with spare banks, revision pairs and the sign-off's
+       extraction, timing, crossings and the spare check
+     - +42.4 ps
+     - 0
+     - +5.2 ps
+     - 0
+     - 0
+     - 59.9% (8,806 um2)
+   * - ``signoff-06``
+     - f447e62
+     - whole sign-off of layout d, recorded (``--record``); own checks, power
+       tables and trial run after it on the same layout
+     - +42.4 ps
+     - 0
+     - +5.2 ps
+     - 0
+     - 0
+     - 59.9% (8,806 um2)
 
 The flow's own figures for each stage are printed by ``flow/reports.tcl``
 into the stage logs under ``build/flow/`` (lines that begin with the stage's
