@@ -33,8 +33,28 @@ foreach {mode sdc} $::env(FLOW_MODES) {
     }
     set_mode $mode
     with_output_to_variable gaps [list check_setup -verbose]
-    if {[string trim $gaps] ne ""} {
-        fault "$mode: check_setup\n$gaps"
+
+    # the spare flops hold their clock on a tie cell until a change in metal
+    # uses them, so they alone are taken out of the unclocked registers
+    set kept {}
+    set spares 0
+    foreach section [regexp -all -inline {Warning:[^\n]*\n(?:[ \t]+[^\n]*\n?)*} $gaps] {
+        set lines [split [string trimright $section \n] \n]
+        set pins [lrange $lines 1 end]
+        if {[string match {*unclocked register/latch pins*} [lindex $lines 0]]} {
+            set others [lsearch -all -inline -not -glob $pins "  $flow(spare_pattern)/CLK"]
+            incr spares [expr {[llength $pins] - [llength $others]}]
+            set pins $others
+            if {![llength $pins]} continue
+        }
+        lappend kept [join [concat [list [lindex $lines 0]] $pins] \n]
+    }
+    if {[string trim [regsub -all {Warning:[^\n]*\n(?:[ \t]+[^\n]*\n?)*} $gaps {}]] ne ""} {
+        lappend kept [string trim [regsub -all {Warning:[^\n]*\n(?:[ \t]+[^\n]*\n?)*} $gaps {}]]
+    }
+    puts "check: $mode: $spares spare flops with a tied clock"
+    if {[llength $kept]} {
+        fault "$mode: check_setup\n[join $kept \n]"
     }
 }
 
