@@ -379,8 +379,11 @@ To use a spare, its input pins are cut from the bank's tie net and joined to
 the logic in metal, and its output is joined to the loads. Inputs that the new
 function leaves unused stay on the tie net, or move to the bank's spare
 ``tiehi`` where they must be 1. A spare is released again by joining its inputs
-back to the tie net and opening its output. The spare gates are dont_touch in
-the flow, so the repairs never resize them, and a change must meet the same
+back to the tie net and opening its output. The spare gates, the bank's tie
+cell and its tie net are dont_touch in the database, so the repairs never
+resize or buffer them; the database also refuses to connect a pin of a
+dont_touch instance or net, so a change clears the flag on the spare and on
+the tie net that it cuts before it rewires them. A change must meet the same
 limits as the rest, hold at FF included. A new or changed ``pclk`` register
 bit needs about 120 ps of hold delay at FF, three to four of the bank's
 HB4xp67 in series on its data input; a ``clk`` path needs one or two at most.
@@ -575,10 +578,9 @@ target.
   layout, and their timing, power and pin drop must be confirmed with real
   views.
 - The DRC deck of the sign-off judges a sample of the die's 216 windows of
-  9.65 um in each run. The windows judged on the layouts of releases 1.0 to
-  1.2 do not carry over to this layout, and those judged on it are not yet
-  counted, because the release run of release 1.3 and its further draws have
-  not been run.
+  9.65 um in each run. On this layout the release run and 16 further draws
+  judged and passed 187 windows, and 29 were never judged, 18 of them at
+  least half over a memory (``runs/release-1.3.rst`` lists them).
 - The block alone has a few picoseconds of hold slack at FF on ``s_axis_tdata`` into
   the lanes' input registers, with an outside minimum of 0. In the trial, with
   the neighbour clocked as above, it was +28.3 ps; a chip that clocks the

@@ -205,10 +205,18 @@ Two checks still fail on layout d and stand in ``tb/pending``:
   arrives 4.96 ps from the register at the mean arrival (2.11 ps on release
   1.2).
 
-Both need a new layout: a second trial placement with the banks in place for
-the memories' pin sides, and a ``pclk`` reference ahead of the gates that
-matches the mean arrival. A new layout needs a new record, so release 1.3 was
-not run on layout d.
+Two trials of the floorplan stage were tried on histogram 2 outside the
+record: a second trial placement with the banks in place put its logic
+11.7 um east of its middle, and a trial that is timing- and routability-driven
+like the flow's own placement put it east as well, so neither would have
+turned the pins west. The floorplan's trial does not foresee where the flow's
+placement draws that logic. For the ``pclk`` reference, the register at the
+mean arrival stands behind the report unit's clock gate, whose path carries
+more derated cells: at SS its late arrival comes 34.1 ps after its early one,
+and the latest late arrival of a buffer ahead of every gate is 204.2 ps
+against the register's 209.1 ps. No such buffer matches its late edge, so
+separate references for the early and the late edge would not help either.
+Both faults need a change to the layout, and so a new record.
 
 Revision pairs
 --------------
