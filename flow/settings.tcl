@@ -107,6 +107,7 @@ set flow(clock_max_slew) 60
 # slews at ss run about 1.5 times those at tt, so 80 ps at ss keeps a clock
 # pin under the 60 ps at tt with some margin
 set flow(clock_resize_slew) 80
+set flow(clock_gate_direct) ICGx2_ASAP7_75t_L
 set flow(clock_cluster_size) 24
 set flow(clock_cluster_diameter) 25
 set flow(clock_trunk_rule) {-spacing *2}
