@@ -1,7 +1,10 @@
-release-1.3: the release sign-off with spare cells and a revision that metal can change
-=======================================================================================
+candidate-1.3: the first release build of 1.3, with two own checks open
+=======================================================================
 
-Release 1.3 is commit 022d8b9. It was cloned beside the working checkout, so
+This run was the first release build of 1.3, on commit 022d8b9, and was
+recorded as ``release-1.3`` until two of its own checks were closed or
+attempted again on a new layout (``runs/signoff-07.rst``). Release 1.3 is now
+the later build that ``runs/release-1.3.rst`` records. The commit was cloned beside the working checkout, so
 that the lock check compared the locked limits, testbench and model, with
 ``build/`` linked to an empty cache folder, and built and judged by
 
@@ -54,8 +57,8 @@ The synthesized netlist (SHA-256 4d2499a2...) and the final DEF (SHA-256
 b152d13d...) equal those of run ``signoff-06`` in the working checkout, so the
 layout is the one that ``runs/spare-01.rst`` records as layout d.
 
-Two own checks fail on this layout and stand in ``tb/pending``, so release 1.3
-is signed off by the sign-off command but misses two of the project's own
+Two own checks failed on this layout and stood in ``tb/pending``, so this
+build was signed off by the sign-off command but missed two of the project's own
 targets:
 
 - ``check-floorplan-final``: histogram 2 faces its pins east while its logic
@@ -80,7 +83,7 @@ Against release 1.2
 
    * - figure
      - release-1.2
-     - release-1.3
+     - candidate-1.3
    * - spare cells
      - none
      - 104 banks, 1,780 cells, 186.22 um2 (2.11%), worst reach 18.0 um
