@@ -96,9 +96,9 @@ a driving cell counted into the arcs adds 10.6 ps at FF, a missing derate
 moves a 226 ps clock-to-output arc by 11 ps, and the other corner's model is
 off by more than 100 ps. The tolerance of 4 ps lies above the boundary error
 and below half the smallest fault. On the final layout the worst differences
-were 1.38 ps (setup) and 0.79 ps (hold) at SS, and 1.23 ps and 0.91 ps at FF,
-the same with ``scan_en`` free in ``shift`` (``make check-views`` on the final
-layout of run signoff-06). In the chip-level trial the same models agreed with
+were 1.34 ps (setup) and 0.75 ps (hold) at SS, and 1.16 ps and 0.88 ps at FF,
+and within 0.01 ps of these with ``scan_en`` free in ``shift``
+(``make check-views`` on the final layout of run signoff-07). In the chip-level trial the same models agreed with
 the flat timing of four instances within 1.6 ps (see
 `Arrangement in the chip`_).
 
@@ -132,7 +132,7 @@ Bumps of one rail are then 43.2 um apart in both directions, and 30.5 um from
 the nearest bump of the other rail. Each 24 um pad lands on the M9 straps of
 its net beneath it, so 12 VDD and 15 VSS bumps fall on the die. With those
 bumps as sources, the static drop on the sustained workload was 0.69% on VDD
-and 0.75% on VSS in run signoff-06, against 2% for each rail. A chip whose
+and 0.75% on VSS in run signoff-07, against 2% for each rail. A chip whose
 bumps stand elsewhere must repeat the analysis, and the block's drop adds to
 the chip's own.
 
@@ -149,22 +149,22 @@ Clocks
    * - ``clk``
      - 0.889 ns
      - 27 ps, 10 ps
-     - 210.7 ps, 156.6 ps, 128.2 ps (136.9 to 220.3 ps over the registers at SS)
+     - 210.9 ps, 156.8 ps, 128.5 ps (137.7 to 220.9 ps over the registers at SS)
    * - ``pclk``
      - 5.0 ns
      - 150 ps, 150 ps
-     - 209.6 ps, 157.1 ps, 129.0 ps (199.4 to 222.3 ps at SS)
+     - 207.2 ps, 155.4 ps, 127.4 ps (193.6 to 221.3 ps at SS)
 
 The insertion delays are the mean arrivals at the registers' clock pins, with
 the final parasitics and a BUFx4 cell driving the clock port, from
-``make clock-tree`` on the final layout of run signoff-06. The ``clk`` range
+``make clock-tree`` on the final layout of run signoff-07. The ``clk`` range
 includes the memories' clock pins, which are clocked earlier on purpose
 (specification, section "Hold closure"): the earliest is lane 1's histogram at
-136.9 ps, and every flop arrives at 195.3 ps or later. The
+137.7 ps, and every flop arrives at 195.0 ps or later. The
 Liberty models carry the same clock paths inside their arcs, from an ideal
 edge at the block's pin, so the chip's own driver adds its delay on top. On
-the layout of run signoff-06 the flow's own timer gives ``clk`` 193.7 ps at SS
-and 118.7 ps at FF. The chip should balance its tree with the Liberty models
+the layout of run signoff-07 the flow's own timer gives ``clk`` 194.0 ps at SS
+and 119.0 ps at FF. The chip should balance its tree with the Liberty models
 in its own timing, not with either figure; the chip-level trial shows how (see
 `Arrangement in the chip`_). ``clk`` and ``pclk`` are asynchronous in mode
 ``func``. Every crossing between them inside the block is bounded by one
@@ -219,8 +219,8 @@ The SDC files count each budget from a clock pin named by ``-reference_pin``,
 as the block's own constraints do, so that one file serves every corner.
 Written out as numbers, the clock insertion delay would differ from timer to
 timer by more than the stream inputs' hold margin: the flow's timer reads
-``clk`` at 201.8 ps at SS, the project's own clock-tree check 218.0 ps with a
-BUFx4 on the pin. The block's own constraints take the register nearest the
+``clk`` at 194.0 ps at SS, the project's own clock-tree check 210.9 ps with a
+BUFx4 on the pin (run signoff-07). The block's own constraints take the register nearest the
 registers' mean arrival, whose name synthesis makes up and whose ``$`` a
 chip's tools must escape. The hand-off SDC counts instead from buffers that
 the flow's final stage names:
@@ -248,15 +248,14 @@ own constraints at SS and FF and holds every port's slack within 2 ps, and
 within 3 ps for the ports of a shift reference. A buffer rarely matches the
 constraints' register in early and late arrival alike, because its clock path
 holds another mix of cells and wire under the 5% derate, and a shift reference
-must stand ahead of every gate. On the final layout the ``clk`` references
-lie 0.19 ps (``func``) and 2.39 ps (``shift``) from that register and the
-``pclk`` ones 1.79 ps and 4.96 ps, and the worst differences were 1.79 ps (hold
-at SS) in ``func`` and 4.96 ps (setup at SS) in ``shift`` (``make check-views``
-on the final layout of run signoff-06). The ``shift`` figure is over the 3 ps
-tolerance, so the check fails on the ``shift`` SDC. It comes from
-``pclk_shift_reference`` and moves the setup slack at SS of all 88 ports timed
-on ``pclk`` (the APB ports and ``presetn``), while at FF ``shift`` agrees within
-1.53 ps (see `Open items`_).
+must stand ahead of every gate. The clock-tree stage therefore sizes every
+clock gate that drives flops with no buffer between to ICGx2, which narrows
+the spread between those flops' early and late arrival to what a buffer
+ahead of the gates shows. On the final layout the ``clk`` references lie
+0.28 ps (``func``) and 2.56 ps (``shift``) from that register and the ``pclk``
+ones 0.72 ps and 2.27 ps, and the worst differences were 0.88 ps (setup at FF)
+in ``func`` and 2.56 ps (hold at SS) in ``shift`` (``make check-views`` on the
+final layout of run signoff-07).
 
 Resets
 ------
@@ -319,7 +318,7 @@ edge and shifts with ``scan_en`` at 1 and both clock ports on the scan clock at
 The chains hold 10,555 flops in all. The scan flops of the kit have only an
 inverted output, so a chain passes a bit inverted or true depending on its
 length: chains 2, 5 and 7 pass it true, the others inverted
-(``make scan-shift``, run signoff-06).
+(``make scan-shift``, run signoff-07).
 
 A chain that passes from the ``clk`` tree to the ``pclk`` tree or back has a
 lockup latch (``scan_lockup_*``) there. Every ``pclk`` flop is on chain 3,
@@ -341,20 +340,20 @@ released, under its outside budget of 3.0 ns from the mean clock arrival:
      - hold slack
      - worst slew on the tree
    * - SS
-     - +6,468 ps (a clock gate's test enable, 3,519 ps after the edge)
-     - +163 ps
-     - 213 ps (limit 320 ps)
+     - +6,475 ps (a clock gate's test enable, 3,487 ps after the edge)
+     - +159 ps
+     - 220 ps (limit 320 ps)
    * - TT
-     - +6,589 ps
-     - +128 ps
-     - 203 ps
+     - +6,596 ps
+     - +129 ps
+     - 211 ps
    * - FF
-     - +6,647 ps
-     - +110 ps
-     - 201 ps
+     - +6,655 ps
+     - +111 ps
+     - 209 ps
 
 The table gives the figures of ``make scan-enable`` on the final layout of run
-signoff-06.
+signoff-07.
 Both edges are timed, so the change from shift to capture and back each
 reach every scan enable within the shift period, and the tree keeps the
 slew, load and fanout limits. The Liberty models carry the same path as
@@ -463,8 +462,8 @@ not launch before the block's registers see the edge, which is one insertion
 delay (see `Clocks`_) after the block's clock pin. In the trial the tree
 builder gave the launching banks about 0.7 of the latency that it was asked
 for, and three delay buffers on each of their clock nets took them to
-182 ps at SS and 118 ps at FF after the instances' ``clk`` pins; the
-capturing banks stand 43 ps and 27 ps after them. Pads on the chip's Pad
+185 ps at SS and 119 ps at FF after the instances' ``clk`` pins; the
+capturing banks stand 49 ps and 29 ps after them. Pads on the chip's Pad
 layer, 24 um across on the bump grid, join each instance's M9 supply pins by
 V9 arrays, and the trial's check found all 108 supply ports of the four
 instances joined.
@@ -478,32 +477,32 @@ instances joined.
      - outside minimum at SS, FF
    * - stream in
      - 311 ps
-     - 109.2 ps, 57.8 ps
-     - +22.4 ps, +11.1 ps
+     - 126.6 ps, 71.2 ps
+     - +13.9 ps, +2.6 ps
    * - stream out
      - 356 ps
-     - 182.4 ps, 111.6 ps
-     - +77.2 ps, +57.3 ps
+     - 163.0 ps, 109.6 ps
+     - +58.8 ps, +46.6 ps
    * - alarms
      - 444 ps
-     - 133.3 ps, 90.5 ps
-     - +91.7 ps, +62.6 ps
+     - 140.4 ps, 98.4 ps
+     - +48.7 ps, +38.4 ps
    * - APB in
      - 2.0 ns
-     - 859.4 ps, 477.9 ps
-     - +166.2 ps, +87.7 ps
+     - 848.3 ps, 473.6 ps
+     - +187.9 ps, +88.1 ps
    * - APB out
      - 2.0 ns
-     - 645.8 ps, 377.9 ps
-     - +166.9 ps, +96.3 ps
+     - 659.5 ps, 390.6 ps
+     - +168.3 ps, +103.8 ps
    * - scan in, out and ``scan_en`` in shift
      - 3.0 ns
-     - 886.5 ps, 943.1 ps at most
-     - +29.4 ps at least
+     - 902.1 ps, 915.0 ps at most
+     - +26.6 ps at least
 
 The outside delay is counted from the clock edge at the block's registers, as
 the budgets are. With the real neighbour and tree, the stream inputs' hold
-slack is +60.6 ps at SS and +28.3 ps at FF, where the block alone, with an
+slack is +46.0 ps at SS and +16.0 ps at FF, where the block alone, with an
 outside minimum of 0, has a few picoseconds (see `Open items`_). The top
 timed with each instance flat, from its final netlist and extraction, agreed
 with the Liberty-based timing within 1.6 ps at SS and 1.3 ps at FF on every
@@ -571,9 +570,15 @@ and connectivity of the block were judged with them as black boxes.
 Open items
 ----------
 
-The following stand open at this release, and none of them is a miss of a
-target.
+The following stand open at this release. The first is a miss of one of the
+project's own floorplan targets.
 
+- Histogram 2 faces its pins east, toward delay line 2, while the cells on its
+  pins lie 12.0 um west of its middle on average, 1.8 um more than half its
+  width and its pin channel allow. Its read-data loads sit against its west
+  edge and its address registers 24 to 30 um west, so the read data cross the
+  macro on M5 to M7. Sign-off timing is met on these paths as on every other
+  (``runs/signoff-07.rst``).
 - The memories are abstract views (see Estimates). The chip must bring their
   layout, and their timing, power and pin drop must be confirmed with real
   views.
@@ -583,22 +588,18 @@ target.
   least half over a memory (``runs/release-1.3.rst`` lists them).
 - The block alone has a few picoseconds of hold slack at FF on ``s_axis_tdata`` into
   the lanes' input registers, with an outside minimum of 0. In the trial, with
-  the neighbour clocked as above, it was +28.3 ps; a chip that clocks the
+  the neighbour clocked as above, it was +16.0 ps; a chip that clocks the
   crest-factor reduction registers earlier than the block's must time the
   stream inputs with its own tree.
-- In ``shift`` the hand-off SDC counts from buffers ahead of the clock gates,
-  and ``pclk_shift_reference`` stands 4.96 ps from the register that the
-  block's own constraints count from, so the hand-off budgets of the ``pclk``
-  ports agree with the block's own only within 4.96 ps at SS, over the 3 ps
-  tolerance of ``make check-views``, which fails on the ``shift`` SDC. In
-  ``func`` they agree within 1.79 ps.
 - Flat timing of a chip with the block's netlist needs a timer that joins
   the block's extraction to the chip's at the block's pins; the open timer
   did not (see `Arrangement in the chip`_).
-- One mutant of the testbench's mutant check survives (the APB error flag
-  cleared while no access is in progress), which differs from the design
-  only when a master abandons an access. The testbench's README gives the
-  reason.
+- Three mutants of the sign-off's mutant check survive: the APB error flag
+  cleared while no access is in progress, which differs from the design only
+  when a master abandons an access; a delay-line read enable held during a
+  core reset, which the project's own reset check catches; and a fault in
+  lane 3's look-ahead minimum, drawn first in run signoff-07 and not yet
+  analysed. The testbench's README gives the details.
 - The trial placed one column of four instances, not the chip's 16, and did
   not analyse the top's own supply drop or run any rule check beyond the
   router's own. The Liberty models exist at SS and FF only; TT is covered by

@@ -196,16 +196,26 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - 0
      - 0
      - 59.9% (8,806 um2)
-   * - ``release-1.3``
+   * - ``candidate-1.3``
      - 022d8b9
-     - release sign-off from a fresh clone, views, trial, own checks (two
-       open), power tables, and further DRC draws
+     - first release build of 1.3 from a fresh clone, views, trial, own
+       checks (two open), power tables, and further DRC draws
      - +42.4 ps
      - 0
      - +5.2 ps
      - 0
      - 0
      - 59.9% (8,806 um2)
+   * - ``signoff-07``
+     - ec9d061, and dev runs on it
+     - whole sign-off of the layout with sized clock gates, recorded
+       (``--record``); two floorplan attempts on histogram 2
+     - +40.7 ps
+     - 0
+     - +5.5 ps
+     - 0
+     - 0
+     - 59.9% (8,810 um2)
 
 The flow's own figures for each stage are printed by ``flow/reports.tcl``
 into the stage logs under ``build/flow/`` (lines that begin with the stage's

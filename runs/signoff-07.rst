@@ -175,3 +175,17 @@ and the LEF and both SDCs were already equal. The record was renewed:
    * - power at TT, workload stream window
      - 107.46 mW
      - 107.57 mW
+
+After the sign-off run, ``make trial`` failed on the new views: the outside
+minimum of lane data into instance 1 came out 1.0 to 2.5 ps below 0 at FF
+(129 ports). The trial's top tree came out one path depth range later than
+on the candidate's views (latency 545.7 to 769.7 ps against 418.2 to
+639.3 ps, depth 17 to 24 against 10 to 18), and the instances' clock pins
+spread over 19.1 ps at FF against 6.7 ps, so instance 1's stream-input hold
+at the top fell from +28.3 ps to +16.0 ps. The trial converts each port's
+slack from the model's pin-referenced budget to the specification's
+register-referenced one with the block's insertion, and that setting was
+still release 1.1's (123.0 ps at FF). This layout's is 117.9 ps at FF and
+188.4 ps at SS for ``clk``, and 116.8 ps and 184.7 ps for ``pclk``
+(``make clock-tree`` with a BUFx4 on the pin, less that driver's delay), and
+the trial now takes those.

@@ -54,12 +54,12 @@ set trial(launch_delay_buffer) BUFx4f_ASAP7_75t_SL
 
 # mean insertion from the pin to the block's registers, where the port
 # budgets count from: make clock-tree gives it with a BUFx4 driving the pin
-# (clk 218.0 ps at SS and 133.6 ps at FF, pclk 226.8 ps and 138.9 ps, on the
-# layout of release 1.1), less that driver's 22.5 ps at SS and 10.6 ps at FF
-set trial(insertion_ss) 195.5
-set trial(insertion_ff) 123.0
-set trial(apb_insertion_ss) 204.3
-set trial(apb_insertion_ff) 128.3
+# (clk 210.9 ps at SS and 128.5 ps at FF, pclk 207.2 ps and 127.4 ps, on the
+# layout of run signoff-07), less that driver's 22.5 ps at SS and 10.6 ps at FF
+set trial(insertion_ss) 188.4
+set trial(insertion_ff) 117.9
+set trial(apb_insertion_ss) 184.7
+set trial(apb_insertion_ff) 116.8
 
 # a buffer just outside each input pin of each instance
 set trial(pin_buffer) BUFx4f_ASAP7_75t_SL
