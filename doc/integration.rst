@@ -99,7 +99,7 @@ and below half the smallest fault. On the final layout the worst differences
 were 1.34 ps (setup) and 0.75 ps (hold) at SS, and 1.16 ps and 0.88 ps at FF,
 and within 0.01 ps of these with ``scan_en`` free in ``shift``
 (``make check-views`` on the final layout of run signoff-07). In the chip-level trial the same models agreed with
-the flat timing of four instances within 1.6 ps (see
+the flat timing of four instances within 1.5 ps (see
 `Arrangement in the chip`_).
 
 Outline and pins
@@ -505,14 +505,14 @@ the budgets are. With the real neighbour and tree, the stream inputs' hold
 slack is +46.0 ps at SS and +16.0 ps at FF, where the block alone, with an
 outside minimum of 0, has a few picoseconds (see `Open items`_). The top
 timed with each instance flat, from its final netlist and extraction, agreed
-with the Liberty-based timing within 1.6 ps at SS and 1.3 ps at FF on every
+with the Liberty-based timing within 1.5 ps at SS and 1.0 ps at FF on every
 port (``make trial-flat``). That needs a timer that joins each instance's
 extraction to the top's at the instance pins: the open timer, given the
 extractions read under each instance's path, left those nets partly
 unannotated and was up to 100 ps off. Both sides time each input of a gate
 alone, as the sign-off's timer and the models do. The figures come from
 ``make trial`` and ``make trial-flat`` on the views of the layout of run
-signoff-06 (commit 32c8ccf).
+signoff-07 (commit e96b033).
 
 Routing and keep-outs
 ---------------------
@@ -584,7 +584,7 @@ project's own floorplan targets.
   views.
 - The DRC deck of the sign-off judges a sample of the die's 216 windows of
   9.65 um in each run. On this layout the release run and 16 further draws
-  judged and passed 187 windows, and 29 were never judged, 18 of them at
+  judged and passed 185 windows, and 31 were never judged, 20 of them at
   least half over a memory (``runs/release-1.3.rst`` lists them).
 - The block alone has a few picoseconds of hold slack at FF on ``s_axis_tdata`` into
   the lanes' input registers, with an outside minimum of 0. In the trial, with

@@ -216,6 +216,16 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - 0
      - 0
      - 59.9% (8,810 um2)
+   * - ``release-1.3``
+     - e96b033
+     - release sign-off from a fresh clone, views, trial, own checks (one
+       open), power tables, and further DRC draws
+     - +40.7 ps
+     - 0
+     - +5.5 ps
+     - 0
+     - 0
+     - 59.9% (8,810 um2)
 
 The flow's own figures for each stage are printed by ``flow/reports.tcl``
 into the stage logs under ``build/flow/`` (lines that begin with the stage's

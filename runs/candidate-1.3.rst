@@ -154,4 +154,7 @@ were, 18 of them at least half over a memory. The windows never judged, as
 column.row from the die's lower left corner, with the share of each over a
 memory:
 
-2, ., 3,  , 1, 3, %, ,,  , 2, ., 9,  , 2, 3, %, ,,  , 3, ., 0,  , 5, 7, %, ,,  , 3, ., 1,  , 6, 4, %, ,,  , 3, ., 9,  , 6, 4, %, ,,  , 3, ., 1, 0,  , 6, 4, %, ,,  , 3, ., 1, 1,  , 5, 7, %, ,,  , 4, ., 8,  , 0, %, ,,  , 5, ., 0,  , 7, 7, %, ,,  , 5, ., 1,  , 8, 7, %, ,,  , 5, ., 8,  , 5, 1, %, ,,  , 5, ., 1, 1,  , 7, 7, %, ,,  , 6, ., 0,  , 0, %, ,,  , 6, ., 1, 1,  , 0, %, ,,  , 7, ., 2,  , 5, 9, %, ,,  , 7, ., 1, 0,  , 5, 9, %, ,,  , 8, ., 0,  , 2, 4, %, ,,  , 9, ., 2,  , 2, 8, %, ,,  , 9, ., 9,  , 2, 8, %, ,,  , 1, 0, ., 3,  , 1, %, ,,  , 1, 0, ., 1, 1,  , 5, 2, %, ,,  , 1, 1, ., 6,  , 0, %, ,,  , 1, 2, ., 3,  , 0, %, ,,  , 1, 2, ., 8,  , 9, 6, %, ,,  , 1, 2, ., 9,  , 9, 6, %, ,,  , 1, 2, ., 1, 0,  , 9, 6, %, ,,  , 1, 2, ., 1, 1,  , 8, 5, %, ,,  , 1, 3, ., 1, 0,  , 7, 7, %, ,,  , 1, 3, ., 1, 1,  , 6, 8, %.
+2.3 13%, 2.9 23%, 3.0 57%, 3.1 64%, 3.9 64%, 3.10 64%, 3.11 57%, 4.8 0%, 5.0
+77%, 5.1 87%, 5.8 51%, 5.11 77%, 6.0 0%, 6.11 0%, 7.2 59%, 7.10 59%, 8.0 24%,
+9.2 28%, 9.9 28%, 10.3 1%, 10.11 52%, 11.6 0%, 12.3 0%, 12.8 96%, 12.9 96%,
+12.10 96%, 12.11 85%, 13.10 77%, 13.11 68%.
