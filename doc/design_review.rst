@@ -11,7 +11,11 @@ constraints and the scan and clock-tree stages of release 1.1 (W1 to W5).
 The plan for release 1.3, which adds spare cells and a revision that metal
 can change, was reviewed by reading the release 1.2 records, the floorplan,
 scan, clock-tree and extraction stages, the ``ID`` register and the sign-off
-command's help on frozen designs and decks (X1 to X4).
+command's help on frozen designs and decks (X1 to X4). The plan for release
+1.4, revision 2, a change in metal that clears a disabled lane's alarms, was
+reviewed by reading the alarm unit, the lane's enable and restart logic, the
+revision pairs, the sign-off configuration, the bench and the sign-off
+command's help on frozen designs (Y1 to Y5).
 Each finding below was shown with a failing case, and
 the plan was corrected for it. The last column names the testbench run
 (``+test=NAME``), the check or the flow run that covers it.
@@ -263,3 +267,53 @@ the plan was corrected for it. The last column names the testbench run
        draws add no window or 16 have run; every window never judged is
        listed with the share of it over a memory
      - ``runs/release-1.3.rst``
+   * - Y1
+     - the compares run on the lane's gated clock, which stops while the lane
+       is disabled, and only the core reset restarts their step count; a
+       lane disabled with over-threshold samples in its side chain and
+       enabled on a clean stream takes 13 overpower (16 gain) events of
+       samples from before the disable, so with OP_HOLD at 65,535 the
+       unmuted antenna reads as overpowered for 58.3 us; a test that only
+       enables with no event cannot show it, since the model does the same
+     - high
+     - in revision 2 an enable restarts the compares' count at its restart
+       sample, through the lane's enable-restart register, with no new flop;
+       the revision 2 model takes no event of a sample before it
+     - the ``disable`` run of the revision 2 testbench, which fails on
+       revision 1
+   * - Y2
+     - resynthesis folds the new reset term into the input gates of the
+       changed registers, of kinds (AO32, OA332, three-input gates) that no
+       spare is, and a comparison of cones flags the 5,162 repair and sizing
+       cells added after synthesis; the resynthesized revision bit has no
+       cell of the base pair behind it
+     - high
+     - the change is designed at the function level: spares form each lane's
+       clear terms and take the reset inputs of the changed cones, and the
+       revision bits move to the other cell of their own pair; the
+       resynthesized netlist is only the reference of the equivalence proof
+     - ``equiv`` in the revision 2 sign-off, ``make spare-cells`` on the
+       revision 2 layout
+   * - Y3
+     - revision 2 views under other names in ``views/`` match the base's
+       globs, so the base's rebuilt check meets four Liberty files for two
+       built ones
+     - medium
+     - revision 2's views are built into a folder of their own and committed
+       in ``views/rev2/``, named only in the revision 2 configuration
+     - ``rebuilt`` in both sign-off configurations
+   * - Y4
+     - the router's database is not readable by the sign-off's timer, so a
+       frozen start on it is a check that cannot run
+     - high
+     - the frozen start is release 1.3's final DEF, whose SHA-256 the
+       release record gives
+     - ``frozen`` in the revision 2 sign-off
+   * - Y5
+     - the bench has eleven runs; the new directed test as a run of its own
+       makes twelve, and a test for survivor 98 as another would make
+       thirteen, over the limit of twelve
+     - medium
+     - every new case is in one new run, and the look-ahead run takes any
+       test for survivor 98; the runs stay under 40 s together
+     - ``design`` and ``bench`` in the revision 2 sign-off

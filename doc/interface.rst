@@ -182,8 +182,8 @@ Global registers
    * - 0x0000
      - ID
      - RO
-     - 0x54580104
-     - [31:16] 0x5458, [15:8] revision 1, [7:0] LANES
+     - 0x54580104 (revision 1), 0x54580204 (revision 2)
+     - [31:16] 0x5458, [15:8] revision (1 or 2), [7:0] LANES
    * - 0x0004
      - ENABLE
      - RW
