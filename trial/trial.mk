@@ -3,7 +3,8 @@
 # the committed views alone
 TRIAL_DIR ?= build/trial
 TRIAL_INSTANCES ?= 4
-TRIAL_LEF ?= views/txpm.lef
+TRIAL_VIEWS ?= views
+TRIAL_LEF ?= $(TRIAL_VIEWS)/txpm.lef
 TRIAL_TIMEOUT ?= 900
 TRIAL_STA ?= sta -threads 4 -exit
 TRIAL_RTL := trial/txpm_trial_bank.sv trial/txpm_trial_apb.sv trial/txpm_trial_scan_fanout.sv trial/txpm_trial.sv
@@ -14,10 +15,10 @@ TRIAL_MACRO_VIEWS := $(foreach macro,$(MACROS),$(TRIAL_MACROS)/$(macro)_ss.lib $
 .PHONY: trial trial-case trial-flat
 
 # synthesis of the top around the block's model
-$(TRIAL_SYNTH): $(TRIAL_RTL) trial/txpm_trial_func.sdc views/txpm_ss.lib tools/trial_synth.tcl
+$(TRIAL_SYNTH): $(TRIAL_RTL) trial/txpm_trial_func.sdc $(TRIAL_VIEWS)/txpm_ss.lib tools/trial_synth.tcl
 	@mkdir -p $(@D)
 	TRIAL_FILES="$(TRIAL_RTL)" TRIAL_INSTANCES=$(TRIAL_INSTANCES) TRIAL_SDC=trial/txpm_trial_func.sdc \
-	  TRIAL_MODEL=views/txpm_ss.lib TRIAL_NETLIST=$@.part TRIAL_REPORTS=$(@D) \
+	  TRIAL_MODEL=$(TRIAL_VIEWS)/txpm_ss.lib TRIAL_NETLIST=$@.part TRIAL_REPORTS=$(@D) \
 	  timeout $(TRIAL_TIMEOUT) $(TRIAL_SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@mv $@.part $@
 
@@ -41,15 +42,15 @@ endef
 # judgement; $(1) folder, $(2) LEF, $(3) what follows the judgement
 define trial_run
 	@rm -rf $(1) && mkdir -p $(1)
-	@$(call trial_session,$(1),layout,TRIAL_INSTANCES=$(TRIAL_INSTANCES) TRIAL_OUTPUT=$(1)/txpm_trial TRIAL_VIEWS=views TRIAL_HOOKS=$(TRIAL_HOOKS) \
+	@$(call trial_session,$(1),layout,TRIAL_INSTANCES=$(TRIAL_INSTANCES) TRIAL_OUTPUT=$(1)/txpm_trial TRIAL_VIEWS=$(TRIAL_VIEWS) TRIAL_HOOKS=$(TRIAL_HOOKS) \
 	  TRIAL_LEF=$(2) TRIAL_NETLIST=$(TRIAL_SYNTH) TRIAL_SDC=trial/txpm_trial_func.sdc,$(PNR_RUN) trial/layout.tcl)
 	@for corner in ss ff; do for mode in func shift; do \
 	  $(call trial_session,$(1),top_$${mode}_$$corner,TRIAL_CORNER=$$corner TRIAL_MODE=$$mode \
 	    TRIAL_SDC=trial/txpm_trial_$$mode.sdc TRIAL_NETLIST=$(1)/txpm_trial.v TRIAL_SPEF=$(1)/txpm_trial.spef \
-	    TRIAL_VIEWS=views TRIAL_OUTPUT=$(1)/top_$${mode}_$$corner.tsv,$(TRIAL_STA) trial/timing.tcl); done; done
-	@python3 -B trial/trial_report.py wrapper views/txpm_ss.lib $(1)/txpm_model.v
+	    TRIAL_VIEWS=$(TRIAL_VIEWS) TRIAL_OUTPUT=$(1)/top_$${mode}_$$corner.tsv,$(TRIAL_STA) trial/timing.tcl); done; done
+	@python3 -B trial/trial_report.py wrapper $(TRIAL_VIEWS)/txpm_ss.lib $(1)/txpm_model.v
 	@for corner in ss ff; do \
-	  $(call trial_session,$(1),model_$$corner,CHECK_RUN=model CHECK_CORNER=$$corner CHECK_MODEL=views/txpm_$$corner.lib \
+	  $(call trial_session,$(1),model_$$corner,CHECK_RUN=model CHECK_CORNER=$$corner CHECK_MODEL=$(TRIAL_VIEWS)/txpm_$$corner.lib \
 	    CHECK_MACROS=$(TRIAL_MACROS) CHECK_NETLIST=$(1)/txpm_model.v CHECK_TOP=txpm_top CHECK_SDC=$(FUNC_SDC) \
 	    CHECK_OUTPUT=$(1)/model_$$corner.tsv,$(TRIAL_STA) scripts/check_views.tcl); done
 	@python3 -B trial/trial_report.py report --work $(1) --settings trial/settings.tcl $(3)
@@ -91,7 +92,7 @@ trial-flat: $(TRIAL_MACRO_VIEWS)
 	@for corner in ss ff; do for mode in func; do \
 	  $(call trial_session,$(TRIAL_DIR)/run,model_in_router_$${mode}_$$corner,TRIAL_CORNER=$$corner TRIAL_MODE=$$mode \
 	    TRIAL_SDC=trial/txpm_trial_$$mode.sdc TRIAL_NETLIST=$(TRIAL_DIR)/run/txpm_trial.v \
-	    TRIAL_SPEF=$(TRIAL_DIR)/run/txpm_trial.spef TRIAL_VIEWS=views \
+	    TRIAL_SPEF=$(TRIAL_DIR)/run/txpm_trial.spef TRIAL_VIEWS=$(TRIAL_VIEWS) \
 	    TRIAL_HOOKS=$(TRIAL_HOOKS) TRIAL_OUTPUT=$(TRIAL_DIR)/run/model_in_router_$${mode}_$$corner.tsv,$(PNR_RUN) trial/timing.tcl); \
 	  $(call trial_session,$(TRIAL_DIR)/run,flat_$${mode}_$$corner,TRIAL_CORNER=$$corner TRIAL_MODE=$$mode \
 	    TRIAL_SDC=trial/txpm_trial_$$mode.sdc TRIAL_NETLIST=$(TRIAL_DIR)/run/txpm_trial.v \
