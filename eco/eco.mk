@@ -98,3 +98,20 @@ $(ECO_FLOW)/views/%_ff.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 
 .PHONY: eco eco-layout
 eco-layout: $(ECO_MEMORY_VIEWS) $(ECO_SYNTH) $(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.spef $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final_report.log
+
+# the revision 2 bench's disable run on revision 1, as RTL and as release
+# 1.3's final netlist, where it must fail on the first alarm that stays high
+# after its lane's disable; and on revision 2's final netlist, where it passes
+ECO_CASE_MESSAGE := lane 1 alarm_overpower expected 0 got 1
+disable_case = python3 eco/disable_case.py --source $(ECO_SRC) --simulator "$(1)" --timeout $(OWN_TIMEOUT)
+
+.PHONY: eco-base-case eco-base-netlist-case eco-netlist-disable
+eco-base-case: $(ECO_SRC)/design.json
+	@$(call disable_case,$(OWN_SIM)) --name $@ --work $(ECO_DIR)/$@ --rtl rtl --expect fail --message '$(ECO_CASE_MESSAGE)'
+
+eco-base-netlist-case: $(ECO_SRC)/design.json
+	@$(call disable_case,$(OWN_SIM_GATES)) --name $@ --work $(ECO_DIR)/$@ --netlist $(FLOW_DIR)/6_final.v \
+	  --expect fail --message '$(ECO_CASE_MESSAGE)'
+
+eco-netlist-disable: $(ECO_SRC)/design.json
+	@$(call disable_case,$(OWN_SIM_GATES)) --name $@ --work $(ECO_DIR)/$@ --netlist $(ECO_FLOW)/6_final.v --expect pass
