@@ -194,7 +194,7 @@ SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_OUT ?= build/signoff-eco1
 ECO_POWER_DIR ?= build/eco/power
 SIGNOFF_STEPS := base-layout base-views base-signoff base-trial base-own-checks base-power base-trial-flat \
-  eco-layout eco-views eco-signoff eco-trial eco-own-checks eco-power
+  eco-layout eco-views eco-signoff eco-trial eco-own-checks eco-cases eco-power
 
 .PHONY: signoff $(SIGNOFF_STEPS:%=signoff-%)
 
@@ -228,7 +228,7 @@ signoff-base-trial-flat:
 	$(MAKE) trial-flat FLOW_DIR=$(FLOW_DIR)
 
 signoff-eco-layout:
-	$(MAKE) eco-layout eco-source FLOW_DIR=$(FLOW_DIR)
+	$(MAKE) eco-layout eco-source eco-masks FLOW_DIR=$(FLOW_DIR)
 
 signoff-eco-views:
 	$(MAKE) views FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_DIR)/views
@@ -241,6 +241,9 @@ signoff-eco-trial:
 
 signoff-eco-own-checks:
 	$(MAKE) eco-own-checks FLOW_DIR=$(FLOW_DIR)
+
+signoff-eco-cases:
+	$(MAKE) -k eco-base-case eco-base-netlist-case eco-netlist-disable FLOW_DIR=$(FLOW_DIR)
 
 signoff-eco-power:
 	$(MAKE) power-report FLOW_DIR=$(ECO_FLOW) POWER_DIR=$(ECO_POWER_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)

@@ -418,6 +418,29 @@ net from its driving cell to the other cell of the pair, a few micrometres
 away, in metal. ``make spare-cells`` reads the revision back from the final
 DEF and holds each pair within 5 um.
 
+Revision 2
+~~~~~~~~~~
+
+Revision 2 (release 1.4) is the same layout changed in metal. Its function
+differs from revision 1 in the alarms alone: a disabled lane's alarm outputs
+are 0 from the cycle after its applied enable falls, and after an enable the
+lane raises no alarm and sets no sticky bit from a sample taken before the
+enable (see the specification's sections Alarms, Restarts and Revision 2).
+``ID`` reads 0x54580204. The pins, outline, supply, port budgets, clocks and
+scan chains are those of revision 1.
+
+``make signoff`` builds revision 2's views into ``build/eco/views/`` and the
+committed LEF, Liberty and SDC files stand in ``views/rev2/`` under the same
+names. ``txpm.lef``, ``txpm_func.sdc`` and ``txpm_shift.sdc`` are equal to
+revision 1's. The two Liberty models differ from revision 1's by at most
+3.5 ps at SS and 1.7 ps at FF in any table value (run ``eco1-01``). The chip takes the GDS, netlist and SPEF of revision 2 from
+``make signoff``.
+
+Revision 2 changes the masks of M2 to M7 and of the vias V1 to V6, twelve in
+all; the base layers, M1, V0, M8, M9 and V8 are unchanged (``make eco-masks``,
+``runs/eco1-01.rst``). A chip made with revision 1 base layers takes revision
+2 with these twelve masks.
+
 Arrangement in the chip
 -----------------------
 

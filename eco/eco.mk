@@ -96,7 +96,7 @@ $(ECO_FLOW)/views/%_ff.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	sed 's/^\(\s*library\s*(\s*\)$*\s*)/\1$*_ff)/' $< > $@
 
-.PHONY: eco eco-layout
+.PHONY: eco eco-layout eco-masks
 eco-layout: $(ECO_MEMORY_VIEWS) $(ECO_SYNTH) $(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.spef $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final_report.log
 
 # the revision 2 bench's disable run on revision 1, as RTL and as release
@@ -115,3 +115,12 @@ eco-base-netlist-case: $(ECO_SRC)/design.json
 
 eco-netlist-disable: $(ECO_SRC)/design.json
 	@$(call disable_case,$(OWN_SIM_GATES)) --name $@ --work $(ECO_DIR)/$@ --netlist $(ECO_FLOW)/6_final.v --expect pass
+
+# layers whose shapes differ between release 1.3's GDS and the eco's
+eco-masks: $(ECO_DIR)/masks.txt
+
+$(ECO_DIR)/masks.txt: $(call eco_stamp,$(FLOW_DIR)/6_final.gds eco/mask_diff.py) $(call eco_result,$(ECO_FLOW)/6_final.gds)
+	@$(PYTHON_EXE) eco/mask_diff.py $(FLOW_DIR)/6_final.gds $(ECO_FLOW)/6_final.gds $(PLATFORM_DIR)/KLayout/asap7.lyp > $@.part \
+	  || { cat $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@
