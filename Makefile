@@ -246,7 +246,8 @@ signoff-eco-cases:
 	$(MAKE) -k eco-base-case eco-base-netlist-case eco-netlist-disable FLOW_DIR=$(FLOW_DIR)
 
 signoff-eco-power:
-	$(MAKE) power-report FLOW_DIR=$(ECO_FLOW) POWER_DIR=$(ECO_POWER_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+	$(MAKE) power-report POWER_LAYOUT=$(ECO_FLOW)/6_final POWER_DIR=$(ECO_POWER_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	  POWER_RUN=$(notdir $(ECO_SIGNOFF_OUT))
 
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 

@@ -226,6 +226,16 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - 0
      - 0
      - 59.9% (8,810 um2)
+   * - ``eco1-01``
+     - 36887bc
+     - revision 2 in metal on release 1.3's layout (23 spares, 84 nets
+       changed, 1 moved), whole sign-off of ``txpm_eco1``, recorded
+     - +40.7 ps
+     - 0
+     - +5.2 ps
+     - 0
+     - 0
+     - 59.9% (8,810 um2)
 
 The flow's own figures for each stage are printed by ``flow/reports.tcl``
 into the stage logs under ``build/flow/`` (lines that begin with the stage's
