@@ -10,11 +10,13 @@ outline touches (nearly) every shape.  It fails when a window GDS can't be read 
 shape, or when the count differs from the run's note.
 
 Run with the klayout module's Python:
-    $PYTHON_EXE scripts/drc_windows.py [--def FINAL_DEF] RUN_OUT_FOLDER [RUN_OUT_FOLDER ...]
+    $PYTHON_EXE scripts/drc_windows.py [--def FINAL_DEF [--base BASE_DEF]] RUN_OUT_FOLDER [RUN_OUT_FOLDER ...]
 It prints one line a run: its folder, the count, and the windows as
 column.row (0.0 at the die's lower left corner), then the union.  With the
 final DEF, each window never judged is given with the share of its area that
-lies over a memory.
+lies over a memory.  With a base DEF as well (a change made in metal), the
+windows that hold a wire or via of a net whose wiring differs from the base's
+are listed, with those of them never judged.
 """
 import glob
 import json
@@ -115,10 +117,63 @@ def memory_share(column, row, die_box, boxes):
     return covered / (width * height)
 
 
+# wiring of each net as its DEF text, and the points that it passes
+def net_wiring(def_path):
+    text = open(def_path).read()
+    start, end = text.find("\nNETS "), text.find("END NETS")
+    if start < 0 or end < 0:
+        raise SystemExit(f"drc_windows: {def_path} has no NETS section")
+    wiring = {}
+    for name, body in re.findall(r"\n\s*- (\S+)(.*?);", text[start:end], re.S):
+        routed = body.find("+ ROUTED")
+        wiring[name] = " ".join(body[routed:].split()) if routed >= 0 else ""
+    return wiring
+
+
+# each piece of a route (between NEW) as its list of points
+def wire_pieces(route):
+    pieces = []
+    for piece in re.split(r"\bNEW\b", route):
+        points = []
+        x = y = None
+        for first, second in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)", piece):
+            x = x if first == "*" else int(first)
+            y = y if second == "*" else int(second)
+            points.append((x, y))
+        if points:
+            pieces.append(points)
+    return pieces
+
+
+def changed_windows(def_path, base_path):
+    die_box, _ = memories(def_path)
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", open(def_path).read()).group(1))
+    width = (die_box[2] - die_box[0]) / COLUMNS
+    height = (die_box[3] - die_box[1]) / ROWS
+    final, base = net_wiring(def_path), net_wiring(base_path)
+    changed = sorted(name for name, route in final.items() if route and base.get(name) != route)
+    found = set()
+    segments = []
+    for name in changed:
+        for points in wire_pieces(final[name]):
+            segments += list(zip(points, points[1:] or points))
+    # the windows along each segment, a tenth of it at a time
+    for (x0, y0), (x1, y1) in segments:
+        for step in range(11):
+            x = (x0 + (x1 - x0) * step / 10) / scale
+            y = (y0 + (y1 - y0) * step / 10) / scale
+            column = min(COLUMNS - 1, max(0, int((x - die_box[0]) // width)))
+            row = min(ROWS - 1, max(0, int((y - die_box[1]) // height)))
+            found.add((column, row))
+    return changed, found
+
+
 def main(folders):
-    def_path = None
+    def_path = base_path = None
     if folders and folders[0] == "--def":
         def_path, folders = folders[1], folders[2:]
+    if folders and folders[0] == "--base":
+        base_path, folders = folders[1], folders[2:]
     union = set()
     for folder in folders:
         found = windows(folder)
@@ -135,6 +190,13 @@ def main(folders):
         print("never judged, share over a memory: "
               + " ".join(f"{c}.{r} {100 * share:.0f}%" for (c, r), share in zip(never, shares)))
         print(f"never judged and at least half over a memory: {sum(share >= 0.5 for share in shares)}")
+    if def_path and base_path:
+        changed, wanted = changed_windows(def_path, base_path)
+        missed = sorted(wanted - union)
+        print(f"changed wiring: {len(changed)} nets in {len(wanted)} windows: "
+              + " ".join(f"{c}.{r}" for c, r in sorted(wanted)))
+        print(f"changed wiring never judged: {len(missed)}" + (": " + " ".join(f"{c}.{r}" for c, r in missed)
+                                                                 if missed else ""))
 
 
 if __name__ == "__main__":
