@@ -247,7 +247,7 @@ signoff-eco-cases:
 
 signoff-eco-power:
 	$(MAKE) power-report POWER_LAYOUT=$(ECO_FLOW)/6_final POWER_DIR=$(ECO_POWER_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-	  POWER_RUN=$(notdir $(ECO_SIGNOFF_OUT))
+	  POWER_RUN=$(notdir $(ECO_SIGNOFF_OUT)) POWER_BENCH_ROOT=$(ECO_SRC)
 
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 

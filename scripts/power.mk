@@ -8,7 +8,10 @@ POWER_TIMEOUT ?= 3600
 POWER_CORNERS := ss tt ff
 POWER_ACTIVITIES := workload-run workload-stream rate-run rate-stream
 POWER_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-POWER_BENCH := design.json $(wildcard model/*.sv tb/*.sv sim/macros/*.v sim/cells/*.v)
+# a change's bench stands in a copy of its own (POWER_BENCH_ROOT)
+POWER_BENCH_ROOT ?=
+POWER_BENCH := design.json $(wildcard model/*.sv tb/*.sv sim/macros/*.v sim/cells/*.v) \
+  $(if $(POWER_BENCH_ROOT),$(wildcard $(POWER_BENCH_ROOT)/model/*.sv $(POWER_BENCH_ROOT)/tb/*.sv))
 
 .PHONY: power-report power-signoff power-activity power-baseline
 
@@ -46,7 +49,8 @@ $(POWER_DIR)/signoff_units.tsv: $(POWER_DIR)/signoff.sha256 $(POWER_DIR)/layout.
 # gives; the simulator's own activity options come from tools/
 power_activity = python3 scripts/power_activity.py --name $(1) --test "$(2)" --window $(3) \
 	--netlist $(POWER_NETLIST) --simulator "$(OWN_SIM_GATES)" --activity "$(OWN_SIM_ACTIVITY)" \
-	--period-ns $(POWER_PERIOD_NS) --work $(POWER_DIR)/activity --timeout $(POWER_TIMEOUT) $(4)
+	--period-ns $(POWER_PERIOD_NS) --work $(POWER_DIR)/activity --timeout $(POWER_TIMEOUT) \
+	$(if $(POWER_BENCH_ROOT),--bench-root $(POWER_BENCH_ROOT)) $(4)
 
 $(POWER_DIR)/activity/%-run.json: $(POWER_DIR)/layout.sha256 $(POWER_BENCH) scripts/power_activity.py \
   scripts/sim_models.py

@@ -70,6 +70,7 @@ def main():
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--window", choices=["run", "stream"], default="run")
     parser.add_argument("--span", help="the run's record, for the stream window")
+    parser.add_argument("--bench-root", help="a copy whose model/ and tb/ stand in for the checkout's")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=float, default=3600)
     args = parser.parse_args()
@@ -91,7 +92,8 @@ def main():
             handle.write(WRAPPER)
         files = ([sim_models.kit_cells(args.platform, os.path.join(folder, "cells.v")), os.path.abspath(args.netlist)]
                  + sim_models.macro_models() + sim_models.own_cells()
-                 + [sim_models.project_path(name) for name in BENCH] + [wrapper])
+                 + [os.path.join(args.bench_root, name) if args.bench_root else sim_models.project_path(name)
+                    for name in BENCH] + [wrapper])
         missing = [name for name in files if not os.path.isfile(name)]
         if missing:
             raise RuntimeError(f"missing {' '.join(missing)}")
