@@ -353,6 +353,7 @@ equivalence: $(FLOW_DIR)/3_2_scan_stitch.odb
 
 include scripts/own_checks.mk
 include eco/eco.mk
+include eco/own_checks.mk
 
 # pin table of the integration notes
 doc/integration_pins.rst: $(call stamp,$(FLOW_DIR)/6_final.def scripts/pin_table.py)

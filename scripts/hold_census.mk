@@ -5,6 +5,8 @@ CENSUS_VIEWS ?= $(FLOW_DIR)/views
 CENSUS_DIR ?= build/hold-census
 CENSUS_THREADS ?= 4
 CENSUS_TIMEOUT ?= 1800
+# the log of a change in metal, whose change table names the spares it uses
+CENSUS_USED ?=
 # half of release 1.1's census: 4,964 cells on its final layout (commit
 # 0986b07), counted by this census with the flow's own extraction
 HOLD_CENSUS_LIMIT ?= 2482
@@ -41,7 +43,7 @@ for mode in func shift; do \
   test $$status -eq 0 || { tail -5 $(3)/$$mode.log; echo "hold-census: FAIL the $$mode session ended early, see $(3)/$$mode.log"; exit 1; }; \
 done; \
 python3 scripts/hold_census.py $(3)/func.tsv $(3)/shift.tsv --macros $(MACROS) --limit "$(HOLD_CENSUS_LIMIT)" \
-  --cells $(3)/cells.tsv > $(3)/census.txt; \
+  --cells $(3)/cells.tsv $(if $(CENSUS_USED),--used $(CENSUS_USED)) > $(3)/census.txt; \
 status=$$?; cat $(3)/census.txt; exit $$status
 endef
 

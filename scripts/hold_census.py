@@ -4,6 +4,9 @@ import collections
 import os
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_cells import SPARE, Unreadable as ChangeUnreadable, read_changes
+
 CLASSES = ("scan links", "memory inputs", "ports", "report unit", "elsewhere", "on no timed hold path")
 KINDS = ("delay cell", "added buffer", "lockup latch")
 LATCHES = ("DLL", "DHL")
@@ -21,6 +24,8 @@ FIELDS = {
     "margin": (1,),
     "clock_pins": (2,),
     "synthesized": (1,),
+    "spares": (2,),
+    "spare": (3,),
     "drop": (3, 5),
     "cell": (7, 12),
     "queries": (2,),
@@ -47,6 +52,8 @@ class Session:
                 self.rows[words[0]].append(words[1:])
         if not self.rows["done"]:
             raise Unreadable(f"{path} ends before the session's last row")
+        if not self.rows["spares"]:
+            raise Unreadable(f"{path} has no count of the spare cells")
         try:
             self.mode, self.corner, self.layout, self.spef = self.rows["session"][0]
             self.margin = float(self.rows["margin"][0][0])
@@ -54,8 +61,13 @@ class Session:
             self.synthesized = int(self.rows["synthesized"][0][0])
             self.candidates, self.queries = (int(word) for word in self.rows["queries"][0])
             self.seconds = float(self.rows["seconds"][0][0])
+            self.spares = int(self.rows["spares"][0][0])
+            self.used = {name: (master, int(loads)) for name, master, loads in self.rows["spare"]}
         except (IndexError, ValueError) as error:
             raise Unreadable(f"{path}: {error}")
+        strays = [name for name in self.used if not SPARE.match(name)]
+        if strays or len(self.used) != int(self.rows["spares"][0][1]):
+            raise Unreadable(f"{path}: the spare rows do not match their count")
 
 
 def short(master):
@@ -120,21 +132,52 @@ def collect(sessions, margin):
     return cells, drops
 
 
+# spares that a change connects, by kind, and those among them that the
+# census counts
+def spare_lines(session, cells, changes, problems):
+    kinds = collections.defaultdict(lambda: [0, 0])
+    for name in session.used:
+        kind = SPARE.match(name).group(2)
+        kinds[kind][0] += 1
+        kinds[kind][1] += name in cells
+    lines = [""]
+    if kinds:
+        lines.append(table(("spare kind", "used", "counted"),
+                           [(kind, used, counted) for kind, (used, counted) in sorted(kinds.items())]))
+    counted = sum(counted for _, counted in kinds.values())
+    lines.append(f"spares: {len(session.used)} of {session.spares} drive a load, {counted} of them counted")
+    if changes is not None:
+        for name in sorted(set(session.used) - set(changes)):
+            problems.append(f"{name} drives a load but stands in no change table row")
+        for name in sorted(set(changes) - set(session.used)):
+            problems.append(f"{name} stands in the change table but drives no load")
+    summary = f"{len(session.used)} spares used, {counted} counted" if session.used else "no spare used"
+    return lines, summary
+
+
 def main():
     parser = argparse.ArgumentParser(description="cells that serve hold alone, by class and clock")
     parser.add_argument("sessions", nargs="+")
     parser.add_argument("--macros", nargs="+", required=True)
     parser.add_argument("--limit", default="")
     parser.add_argument("--cells", required=True)
+    parser.add_argument("--used", help="the log of a change in metal, whose change table names the spares it connects")
     arguments = parser.parse_args()
     macros = set(arguments.macros)
     problems = []
     lines = []
     total = 0
+    spares = ""
     try:
+        try:
+            changes = read_changes(arguments.used) if arguments.used else None
+        except ChangeUnreadable as error:
+            raise Unreadable(str(error))
         sessions = [Session(path) for path in arguments.sessions]
         if [session.mode for session in sessions] != ["func", "shift"]:
             raise Unreadable("the census needs a func session and then a shift session")
+        if sessions[0].used != sessions[1].used:
+            raise Unreadable("the func and shift sessions find different spares in use")
         margin = sessions[0].margin
         for layout in sorted({session.layout for session in sessions}):
             lines.append(f"layout: {layout}")
@@ -192,6 +235,8 @@ def main():
         lines += ["", table(("buffers not counted", "cells"), [(DROPS[reason], reasons[reason]) for reason in DROPS])]
         lines.append(f"margin {margin:g} ps: an added buffer counts when the worst hold slack through it, "
                      "less its own delay, is below it")
+        found, spares = spare_lines(sessions[0], cells, changes, problems)
+        lines += found
 
         os.makedirs(os.path.dirname(os.path.abspath(arguments.cells)), exist_ok=True)
         with open(arguments.cells + ".part", "w") as handle:
@@ -218,7 +263,7 @@ def main():
         for problem in problems:
             print(f"hold-census: FAIL {problem}")
         return 1
-    print(f"hold-census: PASS {total} cells, limit {limit}")
+    print(f"hold-census: PASS {total} cells, limit {limit}, {spares}")
     return 0
 
 

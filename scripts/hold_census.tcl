@@ -142,6 +142,31 @@ proc removal_slack {inst} {
     return [list [number [get_property $output slack_min]] $worst]
 }
 
+proc output_loads {inst} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            incr loads [expr {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] - 1}]
+        }
+    }
+    return $loads
+}
+
+# spares whose output a change in metal has connected
+set spares 0
+set used 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $flow(spare_pattern) $name] || [string match *_tie $name]} continue
+    incr spares
+    set loads [output_loads $inst]
+    if {$loads > 0} {
+        incr used
+        row spare $name [[$inst getMaster] getName] $loads
+    }
+}
+row spares $spares $used
+
 # candidates
 # delay cells and latches count whatever their names, and an added buffer
 # counts when the hold repair's margin rests on its own delay
@@ -151,13 +176,7 @@ foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$filtered && ![dict exists $earlier $name]} continue
     if {[string match $flow(spare_pattern) $name] && [regexp {^(HB|BUF|DLL|DHL)} $master]} {
-        set loads 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                incr loads [expr {[llength [[$iterm getNet] getITerms]] + [llength [[$iterm getNet] getBTerms]] - 1}]
-            }
-        }
-        if {$loads == 0} {
+        if {[output_loads $inst] == 0} {
             row drop spare $name $master
             continue
         }

@@ -45,8 +45,15 @@ scan-shift-case:
 	@$(call expect_failure,$(scan_shift) --netlist $(OWN_DIR)/scan-shift-case/swapped.v \
 	  --work $(OWN_DIR)/scan-shift-case,$(OWN_DIR)/scan-shift-case.log,'chain 5: FAIL')
 
+# a copy of the checkout (design.json and rtl/) whose RTL the benches take in
+# place of the checkout's own
+OWN_SOURCE ?=
+own_source = $(if $(OWN_SOURCE),--source $(OWN_SOURCE))
+
 # control outputs after the shortest resets
-reset_bench = python3 scripts/sim_bench.py --bench tests/reset/txpm_reset_tb.sv --top txpm_reset_tb --timeout $(OWN_TIMEOUT)
+reset_bench = python3 scripts/sim_bench.py --bench tests/reset/txpm_reset_tb.sv --top txpm_reset_tb --timeout $(OWN_TIMEOUT) \
+	$(own_source)
+RESET_CASE_PATCH ?= tests/cases/reset_alarm_unreset.patch
 reset_starts = $(foreach seed,1 2 3 4,"--run=R1-start$(seed)=+case=R1 $(call own_sim_random_start,$(seed))")
 
 reset-x:
@@ -59,7 +66,7 @@ reset-x-netlist:
 
 reset-x-case:
 	@$(call expect_failure,$(reset_bench) --name reset-x --simulator "$(OWN_SIM)" --work $(OWN_DIR)/$@ \
-	  --patch tests/cases/reset_alarm_unreset.patch --run=R1=+case=R1 $(reset_starts),$(OWN_DIR)/$@.log,'alarm_overpower [01]*1')
+	  --patch $(RESET_CASE_PATCH) --run=R1=+case=R1 $(reset_starts),$(OWN_DIR)/$@.log,'alarm_overpower [01]*1')
 
 # the same bench holds every memory enable low in a core reset; the case
 # leaves the delay line's read enable on
@@ -76,7 +83,7 @@ slvt-share-case:
 
 # side-chain depth
 sidechain_bench = python3 scripts/sim_bench.py --name sidechain-depth --bench tests/sidechain/txpm_sidechain_tb.sv \
-	--top txpm_sidechain_tb --simulator "$(OWN_SIM)" --timeout $(OWN_TIMEOUT)
+	--top txpm_sidechain_tb --simulator "$(OWN_SIM)" --timeout $(OWN_TIMEOUT) $(own_source)
 
 sidechain-depth:
 	@$(sidechain_bench) --work $(OWN_DIR)/$@
@@ -144,9 +151,14 @@ scan-enable-case:
 	  'pins of the tree over their slew limit')
 
 # spare cells and the revision field
+# a change in metal names the spares that it connects in the change table of
+# its log (SPARE_USED), and its revision in its copy of the RTL (SPARE_RTL)
 SPARE_LAYOUT ?= $(FLOW_DIR)/6_final.def
+SPARE_USED ?=
+SPARE_RTL ?=
 SPARE_RUN ?= $(notdir $(SIGNOFF_OUT))
-spare_cells = python3 scripts/spare_cells.py $(1) --chains $(OWN_CHAINS)
+spare_cells = python3 scripts/spare_cells.py $(1) --chains $(OWN_CHAINS) $(if $(SPARE_USED),--used $(SPARE_USED)) \
+	$(if $(SPARE_RTL),--rtl $(SPARE_RTL))
 
 spare-cells:
 	@$(call spare_cells,$(SPARE_LAYOUT))

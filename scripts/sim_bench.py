@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--netlist", help="simulate this netlist with the kit's cells in place of the RTL")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
+    parser.add_argument("--source", help="a copy of the checkout whose design.json and RTL stand in for its own")
     parser.add_argument("--patch", help="apply this patch to a copy of the RTL first")
     parser.add_argument("--run", action="append", default=[], metavar="LABEL=WORDS",
                         help="one simulation, with these words added to the command")
@@ -32,9 +33,9 @@ def main():
                 raise RuntimeError(f"no netlist {args.netlist}")
             design = [sim_models.kit_cells(args.platform, os.path.join(args.work, "cells.v")), args.netlist]
         elif args.patch:
-            design = sim_models.patched_rtl(args.patch, args.work)
+            design = sim_models.patched_rtl(args.patch, args.work, args.source)
         else:
-            design = sim_models.rtl_files()
+            design = sim_models.rtl_files(args.source)
         files = design + sim_models.macro_models() + sim_models.own_cells() + [os.path.abspath(args.bench)]
         missing = [name for name in files if not os.path.isfile(name)]
         if missing:

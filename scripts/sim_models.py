@@ -15,10 +15,33 @@ def project_path(*parts):
     return os.path.join(ROOT, *parts)
 
 
-def rtl_files():
-    with open(project_path("design.json")) as handle:
-        design = json.load(handle)
-    return [project_path(name) for name in design["files"]]
+def rtl_files(source=None):
+    if source is None:
+        with open(project_path("design.json")) as handle:
+            design = json.load(handle)
+        return [project_path(name) for name in design["files"]]
+    return copied_rtl(source)
+
+
+# A copy's design.json names its files with the folder that the copy was
+# written to, which need not be where it stands now, so each name is taken
+# from its longest tail that exists in the copy.
+def copied_rtl(source):
+    listing = os.path.join(source, "design.json")
+    try:
+        with open(listing) as handle:
+            names = json.load(handle)["files"]
+    except (OSError, ValueError, KeyError) as error:
+        raise RuntimeError(f"cannot read the file list of {listing}: {error}")
+    files = []
+    for name in names:
+        parts = os.path.normpath(name).split(os.sep)
+        found = [os.path.join(source, *parts[start:]) for start in range(len(parts))
+                 if parts[start] and os.path.isfile(os.path.join(source, *parts[start:]))]
+        if not found:
+            raise RuntimeError(f"{listing} names {name}, which is not in {source}")
+        files.append(os.path.abspath(found[0]))
+    return files
 
 
 def macro_models():
@@ -60,12 +83,12 @@ def kit_cells(platform, path):
     return os.path.abspath(path)
 
 
-def patched_rtl(patch, work):
+def patched_rtl(patch, work, origin=None):
     source = os.path.join(work, "source")
     shutil.rmtree(source, ignore_errors=True)
     files = []
-    for name in rtl_files():
-        copy = os.path.join(source, os.path.relpath(name, ROOT))
+    for name in rtl_files(origin):
+        copy = os.path.join(source, os.path.relpath(name, os.path.abspath(origin or ROOT)))
         os.makedirs(os.path.dirname(copy), exist_ok=True)
         shutil.copy(name, copy)
         files.append(os.path.abspath(copy))

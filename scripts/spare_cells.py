@@ -25,6 +25,7 @@ ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 COMPONENT_FIELDS = {"SOURCE", "PLACED", "FIXED", "COVER", "UNPLACED", "HALO", "WEIGHT", "REGION", "ROUTEHALO",
                     "PROPERTY", "EEQMASTER", "MASKSHIFT"}
 PLACEMENT = re.compile(r"(PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)$")
+CHANGE_COUNT = re.compile(r"eco: (\d+) spares used$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 CONNECTIONS = re.compile(r"(?:\s*\(\s*\S+\s+\S+\s*\))*\s*")
 USE = re.compile(r"\+ USE (\w+)")
@@ -420,8 +421,9 @@ def nearest(points, targets, chunk=8192):
 
 
 class Banks:
-    def __init__(self, layout, masters, plan):
+    def __init__(self, layout, masters, plan, used=()):
         self.plan = plan
+        self.used = set(used)
         self.members = collections.defaultdict(lambda: collections.defaultdict(list))
         self.ties = {}
         self.strays = []
@@ -443,6 +445,9 @@ class Banks:
 
     def of_kind(self, kind):
         return [component for members in self.members.values() for _, component in members[kind]]
+
+    def free_of_kind(self, kind):
+        return [component for component in self.of_kind(kind) if component.name not in self.used]
 
     def delays(self, bank):
         return len(self.members.get(bank, {}).get("delay", []))
@@ -491,6 +496,59 @@ def read_chains(path):
                 raise Unreadable(f"{path}:{number}: unreadable line")
             flops.add(plain(words[2]))
     return flops
+
+
+Use = collections.namedtuple("Use", "kind bank change pins")
+
+
+# spares that a change in metal connects, from the change table of its log:
+# rows of change, cell, kind, distance, pins cut and pins joined, split by
+# '|', with the count of spares used after them
+def read_changes(path):
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    used, header, announced = {}, None, None
+    with handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            count = CHANGE_COUNT.match(text)
+            if count:
+                announced = int(count.group(1))
+            if not text.startswith("eco: ") or " | " not in text:
+                continue
+            fields = [field.strip() for field in text[5:].split(" | ")]
+            if len(fields) != 6:
+                raise Unreadable(f"{path}:{number}: cannot read the change table row '{text[:80]}'")
+            if header is None:
+                if fields[:3] != ["change", "cell", "kind"]:
+                    raise Unreadable(f"{path}:{number}: a change table row stands ahead of the table's header")
+                header = number
+                continue
+            change, cell, kind, _, _, joined = fields
+            cell = plain(cell)
+            match = SPARE.match(cell)
+            if not match:
+                continue
+            if match.group(2) != kind:
+                raise Unreadable(f"{path}:{number}: {cell} is listed as a {kind}")
+            if cell in used:
+                raise Unreadable(f"{path}:{number}: {cell} is used by two changes")
+            pins = {}
+            for pair in joined.split():
+                pin, colon, net = pair.partition(":")
+                if not (pin and colon and net):
+                    raise Unreadable(f"{path}:{number}: cannot read the joined pin '{pair}' of {cell}")
+                pins[pin] = plain(net)
+            used[cell] = Use(kind, int(match.group(1)), change, pins)
+    if header is None:
+        raise Unreadable(f"{path} holds no change table")
+    if announced is None:
+        raise Unreadable(f"{path} does not give the number of spares used")
+    if announced != len(used):
+        raise Unreadable(f"{path} announces {plural(announced, 'spare')} used, its change table holds {len(used)}")
+    return used
 
 
 def plural(count, word):
@@ -586,7 +644,7 @@ def check_banks(check, banks):
         check.fault(f"{plural(len(loose), 'spare cell')} not FIXED, first {loose[0]}")
 
 
-def check_connections(check, banks, chained):
+def check_connections(check, banks, chained, used):
     layout = check.layout
     inputs = 0
     for bank, members in sorted(banks.members.items()):
@@ -598,8 +656,11 @@ def check_connections(check, banks, chained):
             check.fault(f"{tie.name} drives {tie_net}, not spare_{bank}_low")
         for kind, cells in members.items():
             for _, component in cells:
+                joined = used[component.name].pins if component.name in used else {}
                 for pin in check.pins(component, "INPUT"):
                     inputs += 1
+                    if pin in joined:
+                        continue
                     net = layout.net_of.get((component.name, pin))
                     supply = layout.special_of.get((component.name, pin), layout.special_of.get(("*", pin)))
                     place = f"{component.name} {pin}"
@@ -616,6 +677,8 @@ def check_connections(check, banks, chained):
                     elif tie_net is not None and net != tie_net:
                         check.fault(f"{place} is on {net}, not on its bank's tie net {tie_net}")
                 for pin in check.pins(component, "OUTPUT"):
+                    if component.name in used:
+                        continue
                     net = layout.net_of.get((component.name, pin))
                     if net is not None and len(layout.nets[net]) > 1:
                         others = [f"{inst} {other}" for inst, other in layout.nets[net] if inst != component.name]
@@ -624,6 +687,48 @@ def check_connections(check, banks, chained):
                 if kind == "flop" and component.name in chained:
                     check.fault(f"{component.name} is on a scan chain")
     return inputs
+
+
+# each spare of the change table stands on the nets that the table joins it
+# to and drives a load
+def check_used(check, used):
+    layout = check.layout
+    rows = []
+    for name, use in sorted(used.items(), key=lambda item: (item[1].kind, item[1].bank, item[0])):
+        component = layout.components.get(name)
+        if component is None:
+            check.fault(f"{name}, which the change table uses, is not in the layout")
+            continue
+        pins = check.masters[component.master].pins
+        for pin, net in sorted(use.pins.items()):
+            found = layout.net_of.get((name, pin))
+            if pin not in pins:
+                check.fault(f"{name} has no pin {pin}, which the change table joins to {net}")
+            elif found != net:
+                check.fault(f"{name} {pin} is on {found or 'no net'}, the change table joins it to {net}")
+        output, loads = "-", 0
+        for pin in check.pins(component, "OUTPUT"):
+            output = layout.net_of.get((name, pin)) or "-"
+            loads = len(layout.nets[output]) - 1 if output != "-" else 0
+            if loads < 1:
+                check.fault(f"{name} is used by the change table, but its {pin} drives no load")
+        rows.append((name, use.kind, use.bank, output, loads, use.change))
+    return rows
+
+
+def report_used(banks, used, rows, source):
+    if not source:
+        print("  used: none, since no change table was given")
+        return
+    print(f"  used: {plural(len(used), 'spare')} connected by the change table of {source}")
+    kinds = collections.defaultdict(list)
+    for use in used.values():
+        kinds[use.kind].append(use.bank)
+    print(table(("kind", "used", "free", "banks"),
+                [(kind, len(kinds[kind]), len(banks.free_of_kind(kind)), " ".join(map(str, sorted(kinds[kind]))))
+                 for kind, _, _ in banks.plan.kinds if kind in kinds]))
+    if rows:
+        print(table(("spare", "kind", "bank", "drives", "loads", "change"), rows))
 
 
 def check_revision(check, expected):
@@ -706,7 +811,7 @@ def standard_cells(layout, masters, banks):
 
 
 # distance from every other standard cell to the nearest spare of each kind
-def reach(layout, masters, banks, others):
+def reach(layout, masters, banks, others, free=True):
     units = layout.units
     unplaced = [component.name for component in others + banks.cells if component.x is None]
     if unplaced:
@@ -716,7 +821,7 @@ def reach(layout, masters, banks, others):
     labels = regions.of(points[:, 0], points[:, 1])
     distances = {}
     for kind, _, _ in banks.plan.kinds:
-        cells = banks.of_kind(kind)
+        cells = banks.free_of_kind(kind) if free else banks.of_kind(kind)
         if cells:
             targets = numpy.array([centre(component, masters[component.master], units) for component in cells])
             distances[kind] = nearest(points, targets)
@@ -745,8 +850,11 @@ def report_area(check, banks):
     return share, others
 
 
+# the banks as placed must put every cell within the reach of each kind; once
+# a change has used spares, the reach of the free ones is reported by region,
+# because a used spare is no fault of the banks
 def check_reach(check, banks, others):
-    points, regions, labels, distances = reach(check.layout, check.masters, banks, others)
+    points, regions, labels, distances = reach(check.layout, check.masters, banks, others, free=False)
     for kind, _, _ in banks.plan.kinds:
         if kind not in distances:
             check.fault(f"no spare {kind} in the layout")
@@ -756,6 +864,28 @@ def check_reach(check, banks, others):
         if distance[far] > REACH_LIMIT:
             check.fault(f"reach: {others[far].name} at ({points[far][0]:.1f}, {points[far][1]:.1f}) is "
                         f"{distance[far]:.1f} um from the nearest spare {kind}, over {REACH_LIMIT:g} um")
+    print(f"  reach: worst Manhattan distance in um from a standard cell to the nearest spare of each kind "
+          f"(at most {REACH_LIMIT:g})")
+    print(reach_table(regions, labels, distances, others))
+    kind = max(distances, key=lambda name: distances[name].max()) if distances else None
+    worst = float(distances[kind].max()) if kind else 0.0
+
+    if banks.used:
+        _, _, _, left = reach(check.layout, check.masters, banks, others)
+        print(f"  reach left: the same over the free spares alone, after {plural(len(banks.used), 'spare')} used")
+        print(reach_table(regions, labels, left, others))
+        for name, distance in left.items():
+            if distance.max() > REACH_LIMIT:
+                far = int(distance.argmax())
+                print(f"  reach left: {others[far].name} is {distance[far]:.1f} um from the nearest free spare "
+                      f"{name}, over {REACH_LIMIT:g} um")
+        for kind, _, _ in banks.plan.kinds:
+            if kind not in left:
+                print(f"  reach left: no free spare {kind}")
+    return kind, worst
+
+
+def reach_table(regions, labels, distances, others):
     rows = []
     for index, name in enumerate(regions.names):
         inside = labels == index
@@ -763,13 +893,7 @@ def check_reach(check, banks, others):
         rows.append([name, count] + [f"{distance[inside].max():.1f}" if count else "-"
                                      for distance in distances.values()])
     rows.append(["all", len(others)] + [f"{distance.max():.1f}" for distance in distances.values()])
-    print(f"  reach: worst Manhattan distance in um from a standard cell to the nearest spare of each kind "
-          f"(at most {REACH_LIMIT:g})")
-    print(table(["region", "cells"] + list(distances), rows))
-    if not distances:
-        return None, 0.0
-    kind = max(distances, key=lambda name: distances[name].max())
-    return kind, float(distances[kind].max())
+    return table(["region", "cells"] + list(distances), rows)
 
 
 def main():
@@ -781,22 +905,26 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="a LEF to read instead of the kit's")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl", "txpm_report_apb.sv"))
+    parser.add_argument("--used", help="the log of a change in metal, whose change table names the spares it connects")
     args = parser.parse_args()
 
     try:
         plan = spare_plan(args.settings)
         expected = read_revision(args.rtl)
         chained = read_chains(args.chains) if args.chains else None
+        used = read_changes(args.used) if args.used else {}
         masters, layout = read_layout(args.layout, args.platform, args.lef)
         print(f"spare-cells: {args.layout}, kinds from {plan.source}")
         check = Check(layout, masters)
-        banks = Banks(layout, masters, plan)
+        banks = Banks(layout, masters, plan, used)
 
         share, others = report_area(check, banks)
         check_banks(check, banks)
         reach_kind, reach = check_reach(check, banks, others)
 
-        inputs = check_connections(check, banks, chained or set())
+        rows = check_used(check, used)
+        report_used(banks, used, rows, args.used)
+        inputs = check_connections(check, banks, chained or set(), used)
         record = f"{os.path.basename(args.chains)} ({plural(len(chained), 'cell')})" if chained is not None \
             else "no chain record"
         print(f"  connection: {plural(len(banks.spares), 'spare')} with {plural(inputs, 'input')}, "
@@ -816,7 +944,7 @@ def main():
         print(f"spare-cells: FAIL {plural(len(check.faults), 'fault')}, {plural(banks.count, 'bank')}")
         return 1
     print(f"spare-cells: PASS {plural(banks.count, 'bank')}, {share:.2f}% of the standard-cell area, worst reach "
-          f"{reach:.1f} um ({reach_kind}), revision 0x{value:02x}")
+          f"{reach:.1f} um ({reach_kind}), {plural(len(used), 'spare')} used, revision 0x{value:02x}")
     return 0
 
 
