@@ -602,6 +602,12 @@ project's own floorplan targets.
   edge and its address registers 24 to 30 um west, so the read data cross the
   macro on M5 to M7. Sign-off timing is met on these paths as on every other
   (``runs/signoff-07.rst``).
+- Revision 2 used 23 spares. The banks as placed still put every cell within
+  18.0 um of a spare of each kind, but the free spares left reach the open
+  core's cells within 22.0 um for NOR2 and 31.9 um for AO21, over the 20 um
+  that a later change in metal was planned with; a change near lane 1's
+  log2 converters would need a longer wire or another function of its gates
+  (``make spare-cells`` on revision 2's layout).
 - The memories are abstract views (see Estimates). The chip must bring their
   layout, and their timing, power and pin drop must be confirmed with real
   views.
@@ -620,9 +626,11 @@ project's own floorplan targets.
 - Three mutants of the sign-off's mutant check survive: the APB error flag
   cleared while no access is in progress, which differs from the design only
   when a master abandons an access; a delay-line read enable held during a
-  core reset, which the project's own reset check catches; and a fault in
-  lane 3's look-ahead minimum, drawn first in run signoff-07 and not yet
-  analysed. The testbench's README gives the details.
+  core reset, which the project's own reset check catches; and the load of
+  one register of lane 3's look-ahead minimum held on during a core reset,
+  which changes no output from any reset of the specified length, because
+  the register's input reads 0 from the reset's second edge on. The
+  testbench's README and ``eco/README.rst`` give the details.
 - The trial placed one column of four instances, not the chip's 16, and did
   not analyse the top's own supply drop or run any rule check beyond the
   router's own. The Liberty models exist at SS and FF only; TT is covered by

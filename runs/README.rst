@@ -236,6 +236,17 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - 0
      - 0
      - 59.9% (8,810 um2)
+   * - ``release-1.4``
+     - bac4483
+     - release sign-off from a fresh clone of revision 1 (release 1.3's
+       database) and revision 2 on it, views, trials, own checks (one open
+       on each), power tables, and further DRC draws on revision 2
+     - +40.7 ps
+     - 0
+     - +5.2 ps (revision 1: +5.5 ps)
+     - 0
+     - 0
+     - 59.9% (8,810 um2)
 
 The flow's own figures for each stage are printed by ``flow/reports.tcl``
 into the stage logs under ``build/flow/`` (lines that begin with the stage's
