@@ -108,7 +108,8 @@ Release 1.3 against revision 2
    * - DRC windows
      - 44 of 216 in this run, 0 violations; 185 judged over release 1.3's
        draws
-     - DRC_ECO
+     - 44 in this run, 0 violations; 94 of the 104 windows with changed
+       wiring judged over 16 further draws, 10 never judged
 
 The hold at FF moved by 0.26 ps on the same path in both modes
 (``s_axis_tdata[111]`` into lane 3's input register), which the change does
@@ -187,7 +188,40 @@ case and flat timing passed (within 1.5 ps at SS and 1.0 ps at FF).
 DRC windows
 -----------
 
-DRC_TEXT
+The sign-off's DRC deck judges 44 of the die's 216 windows in a run. On
+revision 2, 83 nets with changed wiring run through 104 windows
+(``scripts/drc_windows.py --base`` against release 1.3's DEF). Seeded draws
+(``signoff run signoff/txpm_eco1.toml --only drc --seed N``, two at a time at
+four threads) ran until 16 draws: seeds 1 to 8 on run ``eco1-01``'s layout
+before the release run, with no sign-off run beside them, and seeds 9 to 16
+on the release's layout after its sign-off runs, beside its later own checks
+and power report. The two layouts' DEFs are byte-equal. Every draw passed with
+0 violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - changed-wiring windows never judged
+   * - sign-off runs eco1-01 and release-1.4
+     - 75 (both runs draw the same 44 windows)
+   * - seeds 1 to 4
+     - 33
+   * - seeds 5 to 8
+     - 20
+   * - seeds 9 to 12
+     - 15
+   * - seeds 13 to 16
+     - 10
+
+The draws stopped at 16 with 10 windows of changed wiring never judged:
+2.3, 3.0, 3.1, 5.1, 7.2, 9.2, 10.3, 11.6, 12.3 and 12.8 (column.row from the
+die's lower left corner). Six of them lie at least half over a memory (3.0
+57%, 3.1 64%, 5.1 87%, 7.2 59%, 12.8 96%, and 2.3 13%, 9.2 28%, 10.3 1%, 11.6
+0%, 12.3 0% less so); the deck draws windows by the signal wire they hold, and
+most of the changed wiring in them belongs to the long reset-tree nets that
+lost or gained a pin. Over all 216 windows the union is 185, with 31 never
+judged, 20 of them at least half over a memory.
 
 Open
 ----
