@@ -216,9 +216,9 @@ and power report. The two layouts' DEFs are byte-equal. Every draw passed with
 
 The draws stopped at 16 with 10 windows of changed wiring never judged:
 2.3, 3.0, 3.1, 5.1, 7.2, 9.2, 10.3, 11.6, 12.3 and 12.8 (column.row from the
-die's lower left corner). Six of them lie at least half over a memory (3.0
-57%, 3.1 64%, 5.1 87%, 7.2 59%, 12.8 96%, and 2.3 13%, 9.2 28%, 10.3 1%, 11.6
-0%, 12.3 0% less so); the deck draws windows by the signal wire they hold, and
+die's lower left corner). Five of them lie at least half over a memory (3.0
+57%, 3.1 64%, 5.1 87%, 7.2 59% and 12.8 96%), and the others less so (2.3
+13%, 9.2 28%, 10.3 1%, 11.6 0%, 12.3 0%); the deck draws windows by the signal wire they hold, and
 most of the changed wiring in them belongs to the long reset-tree nets that
 lost or gained a pin. Over all 216 windows the union is 185, with 31 never
 judged, 20 of them at least half over a memory.
