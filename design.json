@@ -76,7 +76,8 @@
       "+test=apb",
       "+test=rate +seed=2",
       "+test=reset +seed=2",
-      "+test=transfer +seed=2"
+      "+test=transfer +seed=2",
+      "+test=disable"
     ]
   },
   "spec": "doc/specification.rst",

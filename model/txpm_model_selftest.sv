@@ -239,6 +239,10 @@ module txpm_model_selftest;
     check("overpower event at step 13 (sample 0)", op_events[13], 1);
     check("gain event at step 15", gain_events[15], 0);
     check("gain event at step 16 (sample 0)", gain_events[16], 1);
+    check("overpower event at step 112 (sample 99, before the enable)", op_events[112], 0);
+    check("overpower event at step 113 (sample 100)", op_events[113], 1);
+    check("gain event at step 115 (sample 99, before the enable)", gain_events[115], 0);
+    check("gain event at step 116 (sample 100)", gain_events[116], 1);
 
     $display("configuration timing");
     lane = new();

@@ -3,6 +3,8 @@ module txpm_alarm (
   input  logic               gated_clk,
   input  logic               rst,
   input  logic               step,
+  input  logic               enable,
+  input  logic               enable_restart,
   input  logic        [15:0] log_peak,
   input  logic signed [15:0] gain,
   input  logic        [15:0] op_thresh,
@@ -24,9 +26,15 @@ module txpm_alarm (
   // compares, one stage after the log of the peak and the smoother
   // after a core reset the stages hold no sample until sample 0 reaches
   // them, so the compares count steps and stay low until then
+  // An enable restarts the count at the step that takes its restart sample,
+  // because the side chain still holds the samples from before the disable.
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       steps_done <= 4'd0;
+      over <= 1'b0;
+      under <= 1'b0;
+    end else if (enable_restart) begin
+      steps_done <= 4'd1;
       over <= 1'b0;
       under <= 1'b0;
     end else begin
@@ -38,12 +46,12 @@ module txpm_alarm (
     end
   end
 
-  assign op_event = step && over;
-  assign gain_event = step && under;
+  assign op_event = step && over && !enable_restart;
+  assign gain_event = step && under && !enable_restart;
 
-  // hold counters
+  // hold counters, held clear while the lane is disabled
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !enable) begin
       alarm_overpower <= 1'b0;
       op_count <= '0;
     end else if (op_event) begin
@@ -57,7 +65,7 @@ module txpm_alarm (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !enable) begin
       alarm_gain <= 1'b0;
       gain_count <= '0;
     end else if (gain_event) begin

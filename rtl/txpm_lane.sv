@@ -283,6 +283,8 @@ module txpm_lane #(
     .gated_clk       (gated_clk),
     .rst             (core_rst),
     .step            (step),
+    .enable          (enable),
+    .enable_restart  (enable_pending),
     .log_peak        (log_peak),
     .gain            (gain),
     .op_thresh       (op_thresh),

@@ -39,7 +39,7 @@ module txpm_report_apb #(
   input  logic                   access_error
 );
 
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h02;
 
   // revision from tie cells, so that a change in metal can set it
   logic [7:0] revision;
