@@ -182,19 +182,15 @@ $(FLOW_DIR)/layout_doc.png: $(call stamp,$(FLOW_DIR)/6_final.def flow/image.tcl 
 	$(KLAYOUT) -zz -r flow/palette.py -rd source=$(FLOW_DIR)/layout.png -rd target=$@
 
 # sign-off
-# the base (release 1.3) first, then revision 2 on its database; every step
-# runs even where an earlier one failed, and the run ends with the list of
-# failed steps. The hand-off views come before each sign-off run, since it
-# compares them with the committed ones; a sign-off run takes about 50
+# every step runs even where an earlier one failed, and the run ends with the
+# list of failed steps. The hand-off views come before the sign-off run, since
+# it compares them with the committed ones; a sign-off run takes about 50
 # minutes and up to 36 GB, so nothing else heavy should run beside it.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_OUT ?= build/signoff-eco1
-ECO_POWER_DIR ?= build/eco/power
-SIGNOFF_STEPS := base-layout base-views base-signoff base-trial base-own-checks base-power base-trial-flat \
-  eco-layout eco-views eco-signoff eco-trial eco-own-checks eco-cases eco-power
+SIGNOFF_STEPS := layout views signoff trial own-checks power trial-flat
 
 .PHONY: signoff $(SIGNOFF_STEPS:%=signoff-%)
 
@@ -207,47 +203,25 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed steps:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-signoff-base-layout: final image
+signoff-layout: final image
 
-signoff-base-views:
+signoff-views:
 	$(MAKE) views FLOW_DIR=$(FLOW_DIR)
 
-signoff-base-signoff:
+signoff-signoff:
 	signoff run signoff/txpm.toml -D flow_dir=$(FLOW_DIR) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-base-trial:
+signoff-trial:
 	$(MAKE) trial trial-case FLOW_DIR=$(FLOW_DIR)
 
-signoff-base-own-checks:
+signoff-own-checks:
 	$(MAKE) own-checks FLOW_DIR=$(FLOW_DIR)
 
-signoff-base-power:
+signoff-power:
 	$(MAKE) power-report FLOW_DIR=$(FLOW_DIR) SIGNOFF_OUT=$(SIGNOFF_OUT)
 
-signoff-base-trial-flat:
+signoff-trial-flat:
 	$(MAKE) trial-flat FLOW_DIR=$(FLOW_DIR)
-
-signoff-eco-layout:
-	$(MAKE) eco-layout eco-source eco-masks FLOW_DIR=$(FLOW_DIR)
-
-signoff-eco-views:
-	$(MAKE) views FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_DIR)/views
-
-signoff-eco-signoff:
-	signoff run signoff/txpm_eco1.toml -D eco_dir=$(ECO_DIR) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-eco-trial:
-	$(MAKE) trial trial-case TRIAL_VIEWS=views/rev2 TRIAL_DIR=$(ECO_DIR)/trial
-
-signoff-eco-own-checks:
-	$(MAKE) eco-own-checks FLOW_DIR=$(FLOW_DIR)
-
-signoff-eco-cases:
-	$(MAKE) -k eco-base-case eco-base-netlist-case eco-netlist-disable FLOW_DIR=$(FLOW_DIR)
-
-signoff-eco-power:
-	$(MAKE) power-report POWER_LAYOUT=$(ECO_FLOW)/6_final POWER_DIR=$(ECO_POWER_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
-	  POWER_RUN=$(notdir $(ECO_SIGNOFF_OUT)) POWER_BENCH_ROOT=$(ECO_SRC)
 
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 

@@ -1,8 +1,13 @@
-# revision 2: a change in metal on the release 1.3 layout
-# the patches are applied to a copy under build/, never to the checkout
+# a change in metal on the final layout
+# a change names its layout script, its RTL patch and its bench patch; the
+# patches are applied to a copy under build/, never to the checkout. Release
+# 1.4 made revision 2 this way and is rebuilt from its own commit
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
+ECO_SCRIPT ?=
+ECO_RTL_PATCH ?=
+ECO_BENCH_PATCH ?=
+ECO_PATCHES := $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
 ECO_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv tb/files.f model/*.sv sim/*/*.v)
 
 # content stamps of their own
@@ -26,11 +31,11 @@ $(ECO_STAMPS)/result/%.sha256: % FORCE
 eco-source: $(ECO_SRC)/design.json
 
 $(ECO_SRC)/design.json: $(call eco_stamp,$(ECO_SOURCES) $(ECO_PATCHES))
+	@test -n "$(ECO_RTL_PATCH)" || { echo "eco: no change defined, ECO_RTL_PATCH is empty"; exit 1; }
 	rm -rf $(ECO_SRC).part
 	mkdir -p $(ECO_SRC).part
 	cp -r design.json rtl tb model sim $(ECO_SRC).part/
-	patch -s -p1 -d $(ECO_SRC).part < eco/rtl.patch
-	patch -s -p1 -d $(ECO_SRC).part < eco/bench.patch
+	for change in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).part < $$change || exit 1; done
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  fix = lambda files: [sys.argv[2] + "/" + f for f in files]; \
 	  d["files"] = fix(d["files"]); d["bench"]["files"] = fix(d["bench"]["files"]); \
@@ -45,7 +50,7 @@ $(ECO_SRC)/design.json: $(call eco_stamp,$(ECO_SOURCES) $(ECO_PATCHES))
 ECO_SYNTH := $(ECO_DIR)/synth/1_synth.v
 eco_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json)
 
-$(ECO_SYNTH): $(call eco_stamp,$(RTL_FILES) eco/rtl.patch $(wildcard constraints/*.sdc) tools/synth.tcl) \
+$(ECO_SYNTH): $(call eco_stamp,$(RTL_FILES) $(ECO_RTL_PATCH) $(wildcard constraints/*.sdc) tools/synth.tcl) \
   | $(ECO_SRC)/design.json
 	@mkdir -p $(@D)
 	TXPM_TOP=$(TOP) TXPM_FILES="$(eco_files)" TXPM_SDC=$(FUNC_SDC) TXPM_NETLIST=$@ \
@@ -53,17 +58,18 @@ $(ECO_SYNTH): $(call eco_stamp,$(RTL_FILES) eco/rtl.patch $(wildcard constraints
 	  || { tail -30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/synth_mix.txt
 
-# the change on release 1.3's final database
+# the change on the base's final database
 # the script finds its cells and nets by name, takes the nearest free
 # spares, and routes only the nets whose connections it changes
 ECO_FLOW := $(ECO_DIR)/flow
 
-$(ECO_FLOW)/6_final.odb: $(call eco_stamp,$(FLOW_DIR)/6_final.def eco/alarm_eco.tcl $(SETUP) \
+$(ECO_FLOW)/6_final.odb: $(call eco_stamp,$(FLOW_DIR)/6_final.def $(ECO_SCRIPT) $(SETUP) \
   $(wildcard constraints/*.sdc) $(VIEWS))
+	@test -n "$(ECO_SCRIPT)" || { echo "eco: no change defined, ECO_SCRIPT is empty"; exit 1; }
 	@mkdir -p $(@D)
 	@echo "flow: eco"
 	@FLOW_INPUT=$(FLOW_DIR)/6_final.odb FLOW_VIEWS=$(FLOW_DIR)/views FLOW_MODES="$(MODES)" FLOW_OUTPUT=$(ECO_FLOW)/6_final \
-	  $(PNR_RUN) eco/alarm_eco.tcl > $(ECO_FLOW)/6_final.log 2>&1 || { tail -30 $(ECO_FLOW)/6_final.log; exit 1; }
+	  $(PNR_RUN) $(ECO_SCRIPT) > $(ECO_FLOW)/6_final.log 2>&1 || { tail -30 $(ECO_FLOW)/6_final.log; exit 1; }
 	@grep '^eco: [0-9]' $(ECO_FLOW)/6_final.log
 
 $(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.v: $(ECO_FLOW)/6_final.odb ;
@@ -71,11 +77,15 @@ $(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.v: $(ECO_FLOW)/6_final.odb ;
 $(ECO_FLOW)/6_final.spef: $(call eco_result,$(ECO_FLOW)/6_final.def) $(call eco_stamp,flow/extract.tcl flow/settings.tcl)
 	$(call extract,$(ECO_FLOW)/6_final.def,$@)
 
+# the change's own report of its new paths, if it has one, follows the
+# flow's final report in the same session
+ECO_REPORT ?= flow/report.tcl
+
 $(ECO_FLOW)/6_final_report.log: $(call eco_result,$(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.spef) $(call eco_stamp,flow/report.tcl \
-  eco/report.tcl flow/reports.tcl $(SETUP) $(wildcard constraints/*.sdc))
+  $(ECO_REPORT) flow/reports.tcl $(SETUP) $(wildcard constraints/*.sdc))
 	@FLOW_INPUT=$(ECO_FLOW)/6_final.odb FLOW_VIEWS=$(FLOW_DIR)/views FLOW_MODES="$(MODES)" \
 	  FLOW_PARASITICS=$(ECO_FLOW)/6_final.spef FLOW_OUTPUT=$(ECO_FLOW)/6_final_report \
-	  $(PNR_RUN) eco/report.tcl > $@.part 2>&1 || { tail -30 $@.part; exit 1; }
+	  $(PNR_RUN) $(ECO_REPORT) > $@.part 2>&1 || { tail -30 $@.part; exit 1; }
 	@mv $@.part $@
 	@grep '^final: \|^eco: ' $@
 
@@ -99,24 +109,7 @@ $(ECO_FLOW)/views/%_ff.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 .PHONY: eco eco-layout eco-masks
 eco-layout: $(ECO_MEMORY_VIEWS) $(ECO_SYNTH) $(ECO_FLOW)/6_final.def $(ECO_FLOW)/6_final.spef $(ECO_FLOW)/6_final.gds $(ECO_FLOW)/6_final_report.log
 
-# the revision 2 bench's disable run on revision 1, as RTL and as release
-# 1.3's final netlist, where it must fail on the first alarm that stays high
-# after its lane's disable; and on revision 2's final netlist, where it passes
-ECO_CASE_MESSAGE := lane 1 alarm_overpower expected 0 got 1
-disable_case = python3 eco/disable_case.py --source $(ECO_SRC) --simulator "$(1)" --timeout $(OWN_TIMEOUT)
-
-.PHONY: eco-base-case eco-base-netlist-case eco-netlist-disable
-eco-base-case: $(ECO_SRC)/design.json
-	@$(call disable_case,$(OWN_SIM)) --name $@ --work $(ECO_DIR)/$@ --rtl rtl --expect fail --message '$(ECO_CASE_MESSAGE)'
-
-eco-base-netlist-case: $(ECO_SRC)/design.json
-	@$(call disable_case,$(OWN_SIM_GATES)) --name $@ --work $(ECO_DIR)/$@ --netlist $(FLOW_DIR)/6_final.v \
-	  --expect fail --message '$(ECO_CASE_MESSAGE)'
-
-eco-netlist-disable: $(ECO_SRC)/design.json
-	@$(call disable_case,$(OWN_SIM_GATES)) --name $@ --work $(ECO_DIR)/$@ --netlist $(ECO_FLOW)/6_final.v --expect pass
-
-# layers whose shapes differ between release 1.3's GDS and the eco's
+# layers whose shapes differ between the base's GDS and the change's
 eco-masks: $(ECO_DIR)/masks.txt
 
 $(ECO_DIR)/masks.txt: $(call eco_stamp,$(FLOW_DIR)/6_final.gds eco/mask_diff.py) $(call eco_result,$(ECO_FLOW)/6_final.gds)

@@ -6,7 +6,7 @@ ECO_SRC ?= $(ECO_DIR)/src
 ECO_VIEWS ?= $(ECO_DIR)/views
 ECO_OWN ?= $(ECO_DIR)/own-checks
 
-.PHONY: eco-own-checks eco-own-reset-x-case eco-own-reset-x-layout eco-own-check-views eco-own-check-views-case \
+.PHONY: eco-own-checks eco-own-reset-x-layout eco-own-check-views eco-own-check-views-case \
   eco-own-check-floorplan-final
 
 # every check reads the change's files by name while FLOW_DIR stays the
@@ -24,7 +24,7 @@ eco_own_variables = ECO_DIR=$(ECO_OWN)/make OWN_DIR=$(ECO_OWN) OWN_LAYOUT=$(ECO_
 eco_base_inputs = OWN_CHAINS=$(FLOW_DIR)/4_1_cts.chains CENSUS_SYNTH=$(FLOW_DIR)/1_synth.v
 
 # checks that need more than the variables above
-ECO_OWN_WRAPPED := reset-x-case check-views check-views-case check-floorplan-final reset-x-layout
+ECO_OWN_WRAPPED := check-views check-views-case check-floorplan-final reset-x-layout
 
 eco-own-checks:
 	@passed=0; failed=0; \
@@ -41,23 +41,9 @@ eco-own-checks:
 	echo "eco-own-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the reset case on the RTL of revision 2, whose hold counters clear on
-# rst || !enable; the case's patch takes that condition and its comment into
-# its context
-ECO_RESET_CASE := $(ECO_OWN)/reset_alarm_unreset.patch
+# the reset bench on the change's own layout netlist, where its spares stand
 
-$(ECO_RESET_CASE): tests/cases/reset_alarm_unreset.patch
-	@mkdir -p $(@D)
-	@sed -e 's/^ \( *\)if (rst) begin$$/ \1if (rst || !enable) begin/' \
-	  -e 's|^ \( *\)// hold counters$$| \1// hold counters, held clear while the lane is disabled|' $< > $@.part
-	@grep -q '^ *if (rst || !enable) begin$$' $@.part || { echo "reset-x-case: FAIL no reset condition in $<"; exit 1; }
-	@mv $@.part $@
 
-eco-own-reset-x-case: $(ECO_RESET_CASE)
-	@$(MAKE) --no-print-directory reset-x-case $(eco_own_variables) RESET_CASE_PATCH=$<
-
-# the reset bench on the change's own layout netlist, where the spares that
-# clear the alarms stand
 eco-own-reset-x-layout:
 	@$(MAKE) --no-print-directory reset-x-netlist $(eco_own_variables) OWN_DIR=$(ECO_OWN)/layout \
 	  OWN_SYNTH=$(ECO_FLOW)/6_final.v

@@ -51,15 +51,6 @@ step early early_checks
 step trial make trial
 step trial-case make trial-case
 
-# revision 2: the patched copy, its bench, and its new run failing on
-# revision 1
-eco_checks() {
-    make eco-source && signoff run signoff/txpm_eco1.toml --only lock,design,bench --out build/ci/eco-function
-}
-
-step eco-function eco_checks
-step eco-base-case make eco-base-case
-
 echo
 echo "ci: ${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
