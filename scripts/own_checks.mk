@@ -8,10 +8,10 @@ OWN_CHAINS ?= $(FLOW_DIR)/4_1_cts.chains
 OWN_SYNTH ?= $(FLOW_DIR)/1_synth.v
 OWN_TIMEOUT ?= 900
 
-OWN_CHECKS := scan-shift reset-x reset-x-netlist slvt-share sidechain-depth clock-tree smoother-slack scan-enable \
-  check-views check-floorplan-final hold-census spare-cells
-OWN_CASES := scan-shift-case reset-x-case macro-enable-case slvt-share-case sidechain-depth-case clock-tree-case smoother-slack-case \
-  scan-enable-case check-views-case hold-census-case spare-cells-case
+OWN_CHECKS := scan-shift reset-x reset-x-netlist slvt-share sidechain-depth lookahead-planted clock-tree smoother-slack \
+  scan-enable check-views check-floorplan-final hold-census spare-cells
+OWN_CASES := scan-shift-case reset-x-case macro-enable-case slvt-share-case sidechain-depth-case lookahead-planted-case \
+  clock-tree-case smoother-slack-case scan-enable-case check-views-case hold-census-case spare-cells-case
 
 .PHONY: own-checks spare-table $(OWN_CHECKS) $(OWN_CASES)
 
@@ -91,6 +91,35 @@ sidechain-depth:
 sidechain-depth-case:
 	@$(call expect_failure,$(sidechain_bench) --work $(OWN_DIR)/$@ --patch tests/cases/sidechain_extra_stage.patch,\
 	  $(OWN_DIR)/$@.log,'depth of lanes 0 to 3: 21 21 21 21')
+
+# look-ahead minimum beside a copy with a planted change, on the same stimulus
+# the copy is renamed, so that both modules stand in one simulation
+lookahead_rtl = $(or $(OWN_SOURCE),.)/rtl/txpm_lookahead_min.sv
+lookahead_runs = $(foreach seed,1 2 3 4,--run=seed$(seed)=+seed=$(seed))
+
+lookahead_pair = rm -rf $(1)/source $(1)/planted && mkdir -p $(1)/source/rtl $(1)/planted/rtl && \
+	cp $(lookahead_rtl) $(1)/source/rtl/ && cp $(lookahead_rtl) $(1)/planted/rtl/ && \
+	patch -p1 --batch --quiet -d $(1)/planted < $(2) && \
+	sed 's/^module txpm_lookahead_min\b/module txpm_lookahead_min_planted/' $(1)/planted/rtl/txpm_lookahead_min.sv \
+	  > $(1)/source/rtl/txpm_lookahead_min_planted.sv && \
+	grep -q '^module txpm_lookahead_min_planted\b' $(1)/source/rtl/txpm_lookahead_min_planted.sv && \
+	echo '{"files": ["rtl/txpm_lookahead_min.sv", "rtl/txpm_lookahead_min_planted.sv"]}' > $(1)/source/design.json \
+	|| { echo "lookahead-planted: FAIL cannot run, no planted copy from $(2)"; exit 1; }
+
+lookahead_bench = python3 scripts/sim_bench.py --name lookahead-planted --bench tests/lookahead/txpm_lookahead_min_tb.sv \
+	--top txpm_lookahead_min_tb --simulator "$(OWN_SIM)" --timeout $(OWN_TIMEOUT) --work $(1) --source $(1)/source \
+	$(lookahead_runs)
+
+lookahead-planted:
+	@$(call lookahead_pair,$(OWN_DIR)/$@,tests/cases/lookahead_min_part_unreset.patch)
+	@$(call lookahead_bench,$(OWN_DIR)/$@)
+
+# call splits its arguments at commas, so the pattern stands in a variable
+lookahead_case_failure = 'minimum differs in cycle [0-9]*, .*: 0, planted copy -[0-9]'
+
+lookahead-planted-case:
+	@$(call lookahead_pair,$(OWN_DIR)/$@,tests/cases/lookahead_min_active_set.patch)
+	@$(call expect_failure,$(call lookahead_bench,$(OWN_DIR)/$@),$(OWN_DIR)/$@.log,$(lookahead_case_failure))
 
 # clock tree, utilization and smoother slack, from one session for each mode
 # and corner; the memories' typical views stand in at every corner
