@@ -15,7 +15,11 @@ command's help on frozen designs and decks (X1 to X4). The plan for release
 1.4, revision 2, a change in metal that clears a disabled lane's alarms, was
 reviewed by reading the alarm unit, the lane's enable and restart logic, the
 revision pairs, the sign-off configuration, the bench and the sign-off
-command's help on frozen designs (Y1 to Y5).
+command's help on frozen designs (Y1 to Y5). The plan for release 2.0,
+revision 2 from the RTL on a new floorplan for a new tape-out, was reviewed
+by reading the own checks' failing cases, the trial's settings and the
+integration notes' clock table, the floorplan record of run signoff-07, the
+specification's floorplan and its revision rule (Z1 to Z5).
 Each finding below was shown with a failing case, and
 the plan was corrected for it. The last column names the testbench run
 (``+test=NAME``), the check or the flow run that covers it.
@@ -317,3 +321,60 @@ the plan was corrected for it. The last column names the testbench run
      - every new case is in one new run, and the look-ahead run takes any
        test for survivor 98; the runs stay under 40 s together
      - ``design`` and ``bench`` in the revision 2 sign-off
+   * - Z1
+     - the reset check's planted fault no longer applies to revision 2's
+       alarm unit: ``reset-x-case`` patches ``rtl/txpm_alarm.sv`` with
+       ``tests/cases/reset_alarm_unreset.patch``, whose context is revision
+       1's ``if (rst) begin``; in revision 2 the line reads
+       ``if (rst || !enable) begin``, so the hunk fails and the case fails as
+       not on the planted fault
+     - medium
+     - the planted fault is rewritten against revision 2's file in the change
+       that takes the RTL (commit 8068856)
+     - ``make reset-x-case`` ("reset-x-case: PASS the check fails on the bad
+       input")
+   * - Z2
+     - the trial and the chip are tied to release 1.3's clock insertion: the
+       trial's settings hold ``clk`` at 188.4 and 117.9 ps and ``pclk`` at
+       184.7 and 116.8 ps at SS and FF, the stream inputs' outside minimum at
+       FF is +2.6 ps, and one floorplan change on record moved the mean
+       ``clk`` arrival at SS from 194.0 to 179.3 ps
+     - high
+     - the derivative's insertion at SS and FF is taken again into the
+       trial's settings, and into the integration notes' clock table beside
+       release 1.4's, as a change that the chip takes; the trial passes with
+       it and its failing case still fails; the LEF and the port budgets stay
+       equal
+     - ``make trial`` and ``trial-case`` in the release 2.0 run
+   * - Z3
+     - a floorplan chosen at global placement cannot see the checks that
+       failed before: the wider gap of run signoff-07 passed the memory-side
+       check but failed port-register skew (31.7 ps against 30 ps) and clock
+       slew (76.0 ps against 60 ps) at TT, and histogram 2's offset on the
+       final layout, 12.0 um, differed in sign from every trial placement
+     - medium
+     - close candidates go through the clock tree before one is chosen; the
+       side-by-side table gives each memory's offset, with at least 2.5 um of
+       margin, the port-register skew, the clock slew and the mean insertion
+     - ``runs/derivative-01.rst``
+   * - Z4
+     - the inner lanes' memories lie in the outer lanes' bands: the core is
+       113.67 um high, so a quarter is 28.42 um; delay line 1 (y 1.08 to
+       29.08 um) lies wholly in lane 0's quarter and delay line 2 (y 86.70
+       to 114.70 um) wholly in lane 3's, so "in its band" and "beside its own
+       memories" exclude each other
+     - medium
+     - any guide is drawn around the lane's own memories and its
+       west-to-east path across its row's half, not as a quarter of the
+       height; the target is measured on the units that serve each memory,
+       and the specification's lane bands are rewritten to what the
+       floorplan does
+     - ``make lane-figures`` on the release 2.0 layout
+   * - Z5
+     - the revision rule contradicts itself: a fix made on both bases under
+       "next free number" would read 3 on one base and 4 on the other
+     - low
+     - a later change of function takes the next revision number, and the
+       same number on every base that carries it, in the specification and
+       the integration notes
+     - the documents; no check

@@ -411,35 +411,57 @@ Revision
 ``ID[15:8]``, the revision, comes from eight tie-cell pairs in the report
 unit, ``u_report.u_apb.g_revision[<bit>].u_revision``. In each pair one cell
 drives the bit into the read multiplexer and the other, of the other value,
-stands beside it with its output open. The revision of this layout is 1, so
-bit 0 is driven by its TIEHIx1 (``g_high.u_high``) and bits 1 to 7 by their
-TIELOx1 (``g_low.u_low``). A new revision is set by moving each changed bit's
-net from its driving cell to the other cell of the pair, a few micrometres
-away, in metal. ``make spare-cells`` reads the revision back from the final
-DEF and holds each pair within 5 um.
+stands beside it with its output open. A new revision is set by moving each
+changed bit's net from its driving cell to the other cell of the pair, a few
+micrometres away, in metal. ``make spare-cells`` reads the revision back from
+the final DEF, holds it to the RTL's and holds each pair within 5 um.
 
-Revision 2
-~~~~~~~~~~
+The revision names the block's function, and a later change of function takes
+the next number, the same on every base that carries it (specification,
+section "Revision 1"). The chip's own identification tells its tape-outs
+apart.
 
-Revision 2 (release 1.4) is the same layout changed in metal. Its function
-differs from revision 1 in the alarms alone: a disabled lane's alarm outputs
-are 0 from the cycle after its applied enable falls, and after an enable the
-lane raises no alarm and sets no sticky bit from a sample taken before the
-enable (see the specification's sections Alarms, Restarts and Revision 2).
-``ID`` reads 0x54580204. The pins, outline, supply, port budgets, clocks and
-scan chains are those of revision 1.
+.. list-table::
+   :header-rows: 1
 
-``make signoff`` builds revision 2's views into ``build/eco/views/`` and the
-committed LEF, Liberty and SDC files stand in ``views/rev2/`` under the same
-names. ``txpm.lef``, ``txpm_func.sdc`` and ``txpm_shift.sdc`` are equal to
-revision 1's. The two Liberty models differ from revision 1's by at most
-3.5 ps at SS and 1.7 ps at FF in any table value (run ``eco1-01``). The chip takes the GDS, netlist and SPEF of revision 2 from
-``make signoff``.
+   * - release
+     - base layers
+     - revision
+     - ``ID``
+     - revision bits driven by
+   * - 1.3
+     - release 1.3's
+     - 1
+     - 0x54580104
+     - bit 0 by its TIEHIx1 (``g_high.u_high``), bits 1 to 7 by their
+       TIELOx1 (``g_low.u_low``)
+   * - 1.4
+     - release 1.3's, with new metal
+     - 2, made in metal
+     - 0x54580204
+     - bit 0 moved to the open TIELOx1 of its pair (``g_high.u_low``), bit 1
+       to the open TIEHIx1 of its pair (``g_low.u_high``)
+   * - 2.0
+     - new
+     - 2, from the RTL
+     - 0x54580204
+     - bit 1 by its TIEHIx1 (``g_high.u_high``), bits 0 and 2 to 7 by their
+       TIELOx1 (``g_low.u_low``)
 
-Revision 2 changes the masks of M2 to M7 and of the vias V1 to V6, twelve in
-all; the base layers, M1, V0, M8, M9 and V8 are unchanged (``make eco-masks``,
-``runs/eco1-01.rst``). A chip made with revision 1 base layers takes revision
-2 with these twelve masks.
+Releases before 1.3 also read 0x54580104, from a constant that metal cannot
+change. Revision 2 differs from revision 1 in the alarms alone
+(specification, sections "Alarms" and "Revision 1").
+
+Release 1.4 changed the masks of M2 to M7 and of the vias V1 to V6, twelve in
+all, and left the base layers, M1, V0, M8, M9 and V8 as release 1.3's
+(``runs/eco1-01.rst``), so a chip made with release 1.3's base layers takes
+revision 2 with those twelve masks. Release 1.4's pins, outline, supply, port
+budgets, clocks and scan chains are those of release 1.3, and its two
+Liberty models differ from release 1.3's by at most 3.5 ps at SS and 1.7 ps
+at FF in any table value (run ``eco1-01``). Its views are no longer committed
+on the main line. They are rebuilt, with its GDS, netlist and SPEF, from its
+commit bac4483 (``git checkout bac4483``, then ``make signoff``), which
+writes revision 2's views into ``build/eco/views/``.
 
 Arrangement in the chip
 -----------------------
@@ -602,12 +624,12 @@ project's own floorplan targets.
   edge and its address registers 24 to 30 um west, so the read data cross the
   macro on M5 to M7. Sign-off timing is met on these paths as on every other
   (``runs/signoff-07.rst``).
-- Revision 2 used 23 spares. The banks as placed still put every cell within
-  18.0 um of a spare of each kind, but the free spares left reach the open
-  core's cells within 22.0 um for NOR2 and 31.9 um for AO21, over the 20 um
-  that a later change in metal was planned with; a change near lane 1's
-  log2 converters would need a longer wire or another function of its gates
-  (``make spare-cells`` on revision 2's layout).
+- Release 1.4's change in metal used 23 spares. The banks as placed still
+  put every cell within 18.0 um of a spare of each kind, but the free spares
+  left reach the open core's cells within 22.0 um for NOR2 and 31.9 um for
+  AO21, over the 20 um that a later change in metal was planned with; a
+  change near lane 1's log2 converters would need a longer wire or another
+  function of its gates (``make spare-cells`` on release 1.4's layout).
 - The memories are abstract views (see Estimates). The chip must bring their
   layout, and their timing, power and pin drop must be confirmed with real
   views.

@@ -125,6 +125,28 @@ lane k's part carries the output for the sample taken L + 1 steps earlier, or
 ``L + 1`` beats of a restart send 0. While ``rst_n`` is asserted the stream
 is dropped and ``m_axis_tvalid`` is 0.
 
+Alarms
+------
+
+``alarm_overpower[k]`` and ``alarm_gain[k]`` are lane k's alarms. An event
+raises the alarm in the cycle after the step that takes it, and the alarm
+stays high for OP_HOLD + 1 or GAIN_HOLD + 1 cycles of clk from then, a later
+event restarting the count. The count runs on while the stream stops. Each
+event also sets the lane's sticky bit in STATUS, which holds until it is
+cleared through STATUS_CLEAR or by a core reset.
+
+A disabled lane's alarms are 0 from the cycle after its applied enable falls,
+the cycle in which its stream output is first 0. After an enable the lane
+raises no alarm and sets no sticky bit for a sample taken before the enable.
+A disable leaves the sticky bits as they are, and a core reset clears both
+alarms of every lane. The specification gives the events and their timing
+(sections "Alarms" and "Event timing").
+
+Revision 1 (``ID`` 0x54580104, release 1.3 and earlier) differs here alone.
+Its alarms run on through a disable until their count expires, and after an
+enable it takes the events of samples from before the disable (specification,
+section "Revision 1").
+
 APB
 ---
 
@@ -182,8 +204,8 @@ Global registers
    * - 0x0000
      - ID
      - RO
-     - 0x54580104 (revision 1), 0x54580204 (revision 2)
-     - [31:16] 0x5458, [15:8] revision (1 or 2), [7:0] LANES
+     - 0x54580204
+     - [31:16] 0x5458, [15:8] revision (2), [7:0] LANES
    * - 0x0004
      - ENABLE
      - RW

@@ -1,150 +1,233 @@
-Revision 2 testbench
-====================
+Changes in metal
+================
 
-Revision 2 changes what a lane disable does to the lane's alarms
-(specification, "Alarms" and "Restarts"). While the applied enable is low,
-both hold counters and both alarm outputs are held at 0, and after an enable
-the lane takes no alarm event of a sample from before its restart sample r.
-``ID`` reads 0x54580204. The testbench and the reference model in ``tb/`` and
-``model/`` remain those of revision 1 and are not edited. Revision 2's bench
-is the patch ``eco/bench.patch``, which ``make eco-source`` applies after
-``eco/rtl.patch`` to the copy in ``build/eco/src`` that
-``signoff/txpm_eco1.toml`` reads.
+A change in metal alters the block on a layout whose base layers are already
+made. It cannot add, remove, move or resize a cell, so it rewires the spare
+cells of the layout (specification, section "Spare cells") and, for a new
+function, the revision tie pairs, and the router routes again only the nets
+whose connections change. A change of function takes the next revision
+number (specification, section "Revision 1").
 
-Model and scoreboard
---------------------
+``eco/eco.mk`` builds a change on the base's final database under
+``build/eco/``, and ``eco/own_checks.mk`` runs the project's own checks on the
+result. The stage holds no change of its own. A change is named by the
+variables below, and with ``ECO_SCRIPT`` or ``ECO_RTL_PATCH`` empty the
+targets that need them fail with ``eco: no change defined``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - file
-     - change
-   * - ``model/txpm_model_pkg.sv``
-     - ``step()`` takes the overpower event of sample n (in step n + 13) and
-       the gain event (in step n + 16) only when n is at or after the last
-       enable restart, that is when ``samples_since_enable()`` is at least 13
-       or 16. The count starts again at an enable and at a core reset, where
-       it equals the step index as before.
-   * - ``model/txpm_model_selftest.sv``
-     - four checks at the enable of sample 100 in the restart test: no event
-       of sample 99 (steps 112 and 115), both events of sample 100 (steps 113
-       and 116)
-   * - ``tb/txpm_tb_pkg.sv``
-     - the scoreboard, which holds the hold counts, clears both counts of a
-       lane in every cycle in which it clears the lane's output register for
-       the disable
-   * - ``tb/txpm_bench_pkg.sv``
-     - expected ``ID`` 0x54580204
-   * - ``tb/txpm_runs_pkg.sv``, ``design.json``
-     - the run ``disable``, added as ``+test=disable``, the twelfth run
-
-Nothing else in the model changes. The self-test fails on the revision 1
-model with two mismatches (the events of sample 99) and passes on the patched
-one.
-
-The disable run
----------------
-
-Every lane runs at LIMIT 29400, SCALE 0, L = 20, attack and release shifts 0,
-OP_THRESH 29700 and GAIN_THRESH -600. A loud sample (magnitude 30000, log
-30459) is over OP_THRESH and has a target of -1059, so the gain falls under
-GAIN_THRESH in its own step. Quiet samples have magnitude 2000, and no half
-point between a loud and a quiet sample reaches LIMIT. With the release shift
-at 0 the gain is back at 0 in the first step of a group without a loud sample,
-and an enable starts new groups, so a quiet stream after an enable raises no
-event of its own.
+Variables
+---------
 
 .. list-table::
    :header-rows: 1
 
-   * - lane
-     - OP_HOLD
-     - GAIN_HOLD
-     - role
-   * - 0
-     - 65535
-     - 3000
-     - raised together with lane 1 and never disabled
-   * - 1
-     - 65535
-     - 65000
-     - disabled in mid-hold with the stream running
-   * - 2
-     - 0
-     - 2
-     - loud stream, disabled with the stream running, then enabled on a
-       quiet stream
-   * - 3
-     - 3
-     - 6
-     - restarts on a loud sample, then a disable is aimed at each cycle after
-       an event
+   * - variable
+     - default
+     - content
+   * - ``ECO_SCRIPT``
+     - empty
+     - the change's layout script, which the router runs on the base's final
+       database
+   * - ``ECO_RTL_PATCH``
+     - empty
+     - the change's RTL, as a patch against the checkout
+   * - ``ECO_BENCH_PATCH``
+     - empty
+     - the change's testbench and model, as a patch applied after the RTL
+       patch; it may stay empty
+   * - ``ECO_REPORT``
+     - ``flow/report.tcl``
+     - the timing report of the changed layout. A change with new paths names
+       a script of its own that sources ``flow/report.tcl`` and then reports
+       those paths
+   * - ``ECO_DIR``
+     - ``build/eco``
+     - the stage's folder
+
+The base is the layout in ``FLOW_DIR`` (``build/flow``), and it must be built
+first, by ``make final`` or ``make signoff``. The stage keeps content stamps
+of its own under ``build/eco/stamps/`` and names no target of the base flow,
+because make would otherwise walk the base's chain of stages from a change
+target and rebuild them. A missing base file stops the stage with
+``eco: <file> is missing``.
+
+Targets
+-------
 
 .. list-table::
    :header-rows: 1
 
-   * - case
-     - how the run makes it
-   * - alarm disabled in mid-hold
-     - lanes 0 and 1 take 100 loud beats, then quiet ones. About 300 cycles
-       later lanes 1 to 3 are disabled with the stream running, and both
-       alarms of lane 1 must be 0 from the cycle in which its output is first
-       0.
-   * - another lane runs on
-     - lane 0's overpower alarm stays high to the end of the run, and its gain
-       alarm stays high for 3001 cycles from its last event, through the
-       disables and enables of the other lanes.
-   * - samples in flight at a disable
-     - lane 2 is loud up to the disable, so the side chain holds loud samples
-       and the last step takes an event. The sticky bits are cleared, the lane
-       is enabled on quiet samples and takes 100 beats, and no alarm and no
-       sticky bit may rise.
-   * - loud restart sample r
-     - lane 3 restarts on the samples loud, quiet, quiet, loud. The overpower
-       event of r at step r + 13 must raise the alarm, and step r + 16 takes
-       the overpower event of r + 3 and the gain event of r together.
-   * - disable in the cycle of an event
-     - lane 2's last step, and lane 3 with the applied enable low from the
-       cycle after the step of the event (k = 1)
-   * - disable as the count expires
-     - lane 3 with the applied enable first low in the last cycle of the
-       overpower hold (k = 4) and of the gain hold (k = 7)
+   * - target
+     - function
+     - output
+   * - ``eco-source``
+     - copies ``design.json``, ``rtl/``, ``tb/``, ``model/`` and ``sim/``,
+       applies the RTL patch and then the bench patch to the copy, and points
+       the copy's ``design.json`` and ``tb/files.f`` at it. The checkout is
+       never patched
+     - ``build/eco/src/``
+   * - ``eco-layout``
+     - synthesizes the patched RTL with the base's script and constraints,
+       runs ``ECO_SCRIPT`` on the base's ``6_final.odb``, extracts the result
+       with ``flow/extract.tcl``, runs ``ECO_REPORT`` on that extraction and
+       merges the GDS with ``flow/gds.py``
+     - ``build/eco/synth/1_synth.v``, ``build/eco/flow/6_final.*``
+   * - ``eco-masks``
+     - compares the base's GDS with the change's, layer by layer
+       (``eco/mask_diff.py``)
+     - ``build/eco/masks.txt``
+   * - ``eco-own-checks``
+     - every own check and failing case on the changed layout
+       (``eco/own_checks.mk``)
+     - ``build/eco/own-checks/``
 
-The copy of an ``ENABLE`` write lands in a cycle that the bench learns only
-afterwards, from the scoreboard. For lane 3 the bench stops the stream after
-16 beats, writes the disable and then sends one beat, timed from the previous
-copy's latency so that the applied enable is first low k cycles after the
-cycle of the step that takes both events. The run repeats this until every k
-from 1 to 8 has been reached, at most 24 times, and fails if one is missing.
-With seed 1 it takes ten tries.
+The resynthesized netlist is only the reference of the equivalence proof,
+since the layout changes in metal. The hand-off views of the change are
+built apart, with ``make views FLOW_DIR=build/eco/flow
+VIEWS_DIR=build/eco/views``, and must exist before ``make eco-own-checks``.
 
-The scoreboard compares every cycle of the stream output and of both alarms
-of every lane with the model, and ``STATUS`` is read after each part. The run
-also reads the recorded alarms where each case needs them high, so that no
-case passes because the stimulus missed it.
+Change script
+~~~~~~~~~~~~~
 
-Copies of the revision 2 alarm unit with one fault each were built outside
-the repository, and every one fails the run.
+The script reads the base's database from ``FLOW_INPUT``, with the views in
+``FLOW_VIEWS`` and the modes in ``FLOW_MODES``, and writes the database, DEF
+and netlist ``FLOW_OUTPUT.odb``, ``.def`` and ``.v``. It should find its cells
+and nets by name and take for each new gate the nearest free spare of its
+kind. The spares and their tie nets are dont_touch, so the script clears the
+flag on each spare and tie net that it rewires (integration notes, section
+"Spare cells"). Only the nets whose connections change lose their wiring,
+and the router routes them in an incremental round.
+
+Its log, ``build/eco/flow/6_final.log``, must hold the change table that
+``scripts/spare_cells.py`` and the hold census read. The table starts with a
+header row and has one row for each cell that the change connects, six fields
+split by ``|``:
+
+.. code-block:: text
+
+   eco: change | cell | kind | um | cut | joined
+   eco: <purpose> | <cell> | <kind> | <distance> | <pin:net ...> | <pin:net ...>
+
+The last field gives every pin that the change joins, with its net. Rows of
+cells that are not spares, such as the revision tie cells, are read past. The
+log must also
+give the count in a line ``eco: <n> spares used``. The stage prints every log
+line that starts with ``eco:`` and a number, such as the count of nets that
+change their connections and of violations left.
+
+Own checks
+~~~~~~~~~~
+
+``make eco-own-checks`` runs each target of ``make own-checks``, each failing
+case and ``reset-x-layout`` on the change, and prints one line for each with
+its verdict and time, then the count. It fails when one of them fails. The
+checks read the change's layout database, final netlist and extraction, the
+patched copy's RTL, the resynthesized netlist and the change's log by name,
+while ``FLOW_DIR`` stays the base's. The change moves no flop and adds no
+cell, so the chain record and the synthesized netlist of the hold census come
+from the base. Each check runs in a make of its own with its own
+``ECO_DIR``, so that no check reruns the change.
 
 .. list-table::
    :header-rows: 1
 
-   * - fault
-     - first mismatch
-   * - hold counters not cleared while disabled
-     - lane 1 overpower alarm still high after its disable
-   * - alarms cleared one cycle late
-     - lane 1 overpower alarm still high after its disable
-   * - no restart of the compares at an enable
-     - lane 2 overpower alarm rises after the enable on quiet samples
-   * - events presented in the restart step taken
-     - lane 2 overpower alarm rises after the enable
-   * - compare registers kept at the restart
-     - lane 2 overpower alarm rises after the enable
-   * - step count set to 2 at the restart (takes sample r - 1)
-     - lane 2 overpower alarm rises after the enable
-   * - step count set to 0 at the restart (misses sample r)
-     - lane 0 overpower alarm late after the first enable
+   * - check
+     - on the change
+   * - ``reset-x-layout``
+     - the reset bench on the change's final netlist, where its spares stand
+   * - ``check-views``, ``check-views-case``
+     - the views in ``build/eco/views/``, kept as they stand; they fail as a
+       check that cannot run when a view is missing or does not come from
+       ``build/eco/flow/``
+   * - ``check-floorplan-final``
+     - the change's final DEF, kept as it stands
+   * - ``spare-cells``
+     - the change's log as its change table and the copy's
+       ``txpm_report_apb.sv`` as its revision (see `Spare-cell report`_)
+   * - ``hold-census``
+     - judges a spare that drives a load like any other cell, lists the
+       spares used by kind with those counted, and fails when a spare that
+       drives a load stands in no row of the change table, or one in the
+       table drives none
+   * - every other check and case
+     - as in ``make own-checks``, on the change's files
+
+A failing case whose patch takes changed lines as its context no longer
+applies to the patched copy, and the case then fails as not on its planted
+fault. The case's patch must be rewritten against the change's files
+(*Caisson-TXPM design review*, finding Z1).
+
+Mask listing
+~~~~~~~~~~~~
+
+``eco/mask_diff.py`` reads both merged GDS files and prints one line for each
+layer whose merged shapes differ, with the area added and removed in um2 and
+the layer's name from the kit's layer properties, then the count of layers
+that differ. It fails when the two files have different database units. A
+chip made with the base's layers takes the change with the masks listed.
+
+Spare-cell report
+~~~~~~~~~~~~~~~~~
+
+Given the change's log (``SPARE_USED``), ``scripts/spare_cells.py`` reads the
+change table and holds each spare that it names to the nets that the table
+joins it to, and its output to a load. It lists the spares used by kind, with
+the count left free and their banks, and each used spare with the net that it
+drives, its loads and its change. The reach rule of 20 um holds the banks as
+placed. The reach that the free spares leave is reported by region and not
+judged, because a used spare is no fault of the banks. The revision read from
+the tie pairs must equal the copy's RTL (``SPARE_RTL``). A log without a
+change table, a row of another shape, a spare used twice or a count that
+differs from the table makes the check fail as one that cannot run.
+
+DRC windows
+~~~~~~~~~~~
+
+The sign-off's DRC deck judges a sample of the die's 216 windows in each run.
+Given the change's final DEF and the base's, ``scripts/drc_windows.py`` also
+lists the windows that hold a wire or via of a net whose wiring differs from
+the base's, and those of them that the given runs never judged::
+
+   $PYTHON_EXE scripts/drc_windows.py --def build/eco/flow/6_final.def \
+     --base build/flow/6_final.def RUN_FOLDER [RUN_FOLDER ...]
+
+``--def`` must come before ``--base``. ``make drc-windows`` gives no base, so
+the listing of changed windows is run by hand.
+
+A change also needs a sign-off configuration of its own, whose frozen start
+is the base's final DEF and whose goals bound the nets rerouted. Release
+1.4's (``signoff/txpm_eco1.toml``) is in its commit.
+
+Release 1.4
+-----------
+
+Release 1.4 made revision 2 in metal on release 1.3's final database. In each
+lane a spare NOR2 (with an INV where a cone took the term active high)
+cleared the hold counters and alarm flops on the core reset or the lane not
+enabled, a second NOR2 cleared the compares on the core reset or the pending
+enable restart, one AO21 set bit 0 of the step count at the restart and two
+more masked the compares' events in the restart's step. Bits 0 and 1 of the
+revision moved to the other cell of their pairs. The change used 23 spares
+(8 NOR2, 3 INV, 12 AO21) and no buffer or delay cell, 84 nets changed their
+connections, 23 of them new, the router moved one other net, and the masks
+of M2 to M7 and V1 to V6 changed (runs ``eco1-01`` and ``release-1.4``). Its
+draw of the mutants check numbered the delay line's read-enable fault
+(release 1.3's mutant 108) as 107, with survivors 92, 98 and 107.
+
+Its change script ``eco/alarm_eco.tcl``, path report ``eco/report.tcl``, RTL
+and bench patches ``eco/rtl.patch`` and ``eco/bench.patch``, the runner of
+the ``disable`` run on revision 1 and on both final netlists
+(``eco/disable_case.py``), the sign-off configuration
+``signoff/txpm_eco1.toml`` and the views ``views/rev2/`` stand in commit
+bac4483. The main line has taken revision 2 into ``rtl/``, ``tb/`` and
+``model/`` and no longer holds them, so release 1.4 is rebuilt from that
+commit::
+
+   git checkout bac4483
+   make signoff
+
+This rebuilds release 1.3's database and signs it off as ``txpm``, then makes
+revision 2 on it and signs that off as ``txpm_eco1``, each with its views,
+trial, own checks and power report.
 
 Survivor 98
 -----------
@@ -163,128 +246,20 @@ reset of one edge would only pass the stale minimum into ``older`` for one
 step, which is never a group boundary, so the minimum would still not change.
 The sign-off proof of this mutant ran out of time.
 
-A simulation outside the repository ran the module beside a copy with the
-mutation over 400,000 random steps with random targets, restarts and
-look-aheads, three seeds each with resets of at least 2 edges and of at least
-1 edge. It found no step with a different minimum. ``older_part[2]`` differed
-only in the cycle after a reset's first edge, and ``older`` only after resets
-of one edge. No test is added.
+``make lookahead-planted`` runs the look-ahead minimum beside a renamed copy
+with the mutant's change planted
+(``tests/cases/lookahead_min_part_unreset.patch``, ``older_part[2]`` loading
+``quad[2]`` in reset) on the same random targets, restarts and look-aheads.
+It runs 400,000 steps, four seeds of 100,000, with core resets of 7 edges of
+the lane clock, the shortest that a reset of 8 clk cycles gives, because the
+synchronizer can miss the edge that ``rst_n`` falls on. The bench fails on
+the first cycle in which the two minima differ, and also when
+``older_part[2]`` never differs between the copies, so that a stimulus that
+misses the planted change cannot pass. The run found no differing minimum.
+``make lookahead-planted-case`` plants a change that does differ, ``active``
+set by the reset (``tests/cases/lookahead_min_active_set.patch``), and passes
+only when the bench fails on it. Both are part of ``make own-checks``.
 
-The revision 2 draw numbers the delay line's read-enable fault (mutant 108 of
-the release draw) as 107. Survivors 92 and 107 are as ``tb/README.rst``
-describes.
-
-Locked bench on the revision 2 RTL
-----------------------------------
-
-The bench of ``tb/`` and ``model/`` was run on the revision 2 RTL with
-``eco/bench.patch`` empty (``--out build/eco-bench-locked``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - result
-     - why
-   * - ``workload``, ``histogram``, ``lookahead``, ``lanes``
-     - pass
-     - no disable meets an alarm in its hold or an over-threshold sample in
-       flight, so both revisions give the same outputs
-   * - ``rate``, ``rate +seed=2``, ``apb``
-     - fail
-     - ``ID`` reads 0x54580204, expected 0x54580104
-   * - ``reset``, ``reset +seed=2``
-     - fail
-     - ``ID`` in the first access after reset
-   * - ``transfer``, ``transfer +seed=2``
-     - fail
-     - "the APB slave never answers after presetn", because the run waits for
-       the revision 1 ``ID``
-
-With only ``ID_VALUE`` changed in a copy of the locked bench, every run passes
-except ``reset`` and ``reset +seed=2``. These fail at ``presetn`` in traffic,
-where the copy of the reset values disables the lanes while alarms are in
-their hold (lane 1's overpower alarm, and lane 2's gain alarm with seed 2)
-and revision 2 clears them.
-
-Results
--------
-
-The runs were made from the repository root with the commands below. For
-release 1.3's RTL, ``COPY`` is a folder outside the repository that holds a
-copy of ``build/eco/src`` with ``rtl/`` replaced by the checkout's ``rtl/``
-and ``design.json`` pointing at it::
-
-   make eco-source
-   signoff run signoff/txpm_eco1.toml --only design,bench --out build/eco-bench-rev2 -j 4
-   signoff run signoff/txpm_eco1.toml --only design,bench -D eco_dir=COPY --out build/eco-bench-rev1 -j 4
-   signoff run signoff/txpm_eco1.toml --only coverage,mutants --out build/eco-bench-mut -j 6
-
-.. list-table::
-   :header-rows: 1
-
-   * - RTL
-     - ``test=disable``
-     - other runs
-   * - release 1.3 (revision 1)
-     - fails with "copy of the write of 00000001 to 0004: no cycle in
-       1584..1604 matches; nearest, from cycle 1586: cycle 1588 lane 1
-       alarm_overpower expected 0 got 1"
-     - ``workload``, ``histogram``, ``lookahead``, ``lanes`` pass, the seven
-       others fail on ``ID``
-   * - revision 2
-     - pass, 7433 cycles
-     - all 11 pass
-
-The simulator, run on the same file list with ``+test=disable``, gave the same
-two results. Seeds 2 to 12 of the run also pass on revision 2.
-
-Run times on revision 2, each run alone from the sign-off's build, one after
-the other on the shared machine:
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - time (s)
-   * - ``workload``
-     - 1.53
-   * - ``rate``
-     - 1.08
-   * - ``reset``
-     - 0.31
-   * - ``transfer``
-     - 1.91
-   * - ``histogram``
-     - 1.77
-   * - ``lookahead``
-     - 0.23
-   * - ``lanes``
-     - 0.13
-   * - ``apb``
-     - 0.60
-   * - ``rate +seed=2``
-     - 1.37
-   * - ``reset +seed=2``
-     - 0.30
-   * - ``transfer +seed=2``
-     - 2.31
-   * - ``disable``
-     - 0.28
-   * - total
-     - 11.8
-
-Coverage on revision 2 is 99.555% of lines (895 of 899) and 99.487% of
-branches (388 of 390), missing only the gain multiply's saturation as before.
-The mutants check caught 30 of 30 over all modules (2 proved equivalent, 1
-set aside) and 17 of 20 in control logic (2 proved equivalent), with survivors
-92, 98 and 107. It names ``disable`` as the run that caught three of them, one
-of which is in the new restart of the step count.
-
-Not covered
------------
-
-A hold counter frozen instead of cleared while the lane is disabled cannot be
-seen at the ports, because an alarm rises only on an event and every event
-loads the counter. The gate-level simulation, and the other sign-off checks
-of ``txpm_eco1``, were not run for this bench.
+Resets of one edge were also run by hand, through the bench's
+``+reset_edges=1`` option, on seeds 1 to 8 (800,000 steps), with no differing
+minimum. This one-edge run is not a make target.
