@@ -206,3 +206,20 @@ SPARE_TABLE ?= doc/spare_cells.rst
 
 spare-table: spare-cells
 	@python3 scripts/spare_table.py $(SPARE_LAYOUT) $(SPARE_TABLE) --run $(SPARE_RUN)
+
+# lane units beside their own memories
+LANE_DEF ?= $(FLOW_DIR)/6_final.def
+lane_figures = python3 scripts/lane_figures.py --check $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+.PHONY: lane-figures lane-figures-case
+
+lane-figures:
+	@$(lane_figures) --def $(LANE_DEF) --tsv $(OWN_DIR)/lane-figures.tsv
+
+# the swap turns the verdict of both lanes' histogram units, so the case can
+# show the fault only on a layout where both pass
+lane-figures-case:
+	@mkdir -p $(OWN_DIR)/$@
+	@python3 tests/cases/lane_figures_swapped.py $(LANE_DEF) $(OWN_DIR)/$@/swapped.def
+	@$(call expect_failure,$(lane_figures) --def $(OWN_DIR)/$@/swapped.def --tsv $(OWN_DIR)/$@/swapped.tsv,\
+	  $(OWN_DIR)/$@/swapped.log,'lane-figures: FAIL lane 0 histogram.* lane 1 histogram')
