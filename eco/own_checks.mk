@@ -17,7 +17,7 @@ eco_own_variables = ECO_DIR=$(ECO_OWN)/make OWN_DIR=$(ECO_OWN) OWN_LAYOUT=$(ECO_
   OWN_NETLIST=$(ECO_FLOW)/6_final.v OWN_SYNTH=$(ECO_SYNTH) OWN_SOURCE=$(ECO_SRC) \
   SPARE_LAYOUT=$(ECO_FLOW)/6_final.def SPARE_USED=$(ECO_FLOW)/6_final.log SPARE_RTL=$(ECO_SRC)/rtl/txpm_report_apb.sv \
   CENSUS_LAYOUT=$(ECO_FLOW)/6_final.def CENSUS_SPEF=$(ECO_FLOW)/6_final.spef CENSUS_DIR=$(ECO_OWN)/hold-census \
-  CENSUS_USED=$(ECO_FLOW)/6_final.log CENSUS_VIEWS=$(ECO_FLOW)/views $(eco_base_inputs)
+  CENSUS_USED=$(ECO_FLOW)/6_final.log CENSUS_VIEWS=$(ECO_FLOW)/views LANE_DEF=$(ECO_FLOW)/6_final.def $(eco_base_inputs)
 
 # inputs that the change's folder lacks are taken from the base, whose chains
 # and instance names the change keeps, since it moves no flop and adds no cell

@@ -330,7 +330,7 @@ proc loads_through_buffers {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
             lappend found {*}[loads_through_buffers [[$inst findITerm Y] getNet]]
         } else {
             lappend found $iterm

@@ -162,13 +162,14 @@ if {[dict size $macros] != 2 * $flow(lanes) + 1} {
 }
 
 # rows of memories
-# the delay lines straddle the middle, each lane's histogram west of its
-# delay line, lanes 0 and 1 on the south edge and 2 and 3 on the north; the
-# mean memory stands east of them on the north edge, under the apb pins
-set rows [dict create \
-    south {west {hist1 hist0 delay0} east {delay1}} \
-    north {west {hist3 hist2 delay2} east {delay3 mean}}]
-
+# west to east, each memory with the side that its pins face. The outer
+# lane of a row (lane 0 south, lane 3 north) has its pins at the row's ends,
+# where its logic gathers, so its histogram stands first with its pins west
+# toward its input and peak path, and its delay line faces east toward its
+# gain and output. The inner lane's histogram and delay line face each other
+# across one channel that opens toward the inner lane's band. The mean memory
+# closes the north row under the apb pins, its pins west toward the mean
+# unit and the report unit
 proc width_of {inst} {
     return [microns [[$inst getMaster] getWidth]]
 }
@@ -191,64 +192,51 @@ proc place_memory {inst row x side} {
     $inst setPlacementStatus FIRM
 }
 
-set gap $flow(macro_gap)
+# the pins take their vias from the M5 tracks; a track just inside the pin
+# edge, less than half a pitch from it, leaves no via room there, which left
+# 643 routing violations on the histograms' pins at 12 nm, so such a memory
+# moves one site east
+set m5_tracks [lindex [$block findTrackGrid [[ord::get_db_tech] findLayer M5]] 0]
+set m5_first [lindex [$m5_tracks getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_tracks getGridX] 1] - $m5_first}]
+
+proc track_inside {low high side} {
+    global dbu m5_first m5_pitch
+    set edge [expr {round(($side eq "west" ? $low : $high) * $dbu)}]
+    set past [expr {($edge - $m5_first) % $m5_pitch}]
+    set inside [expr {$side eq "west" ? ($m5_pitch - $past) % $m5_pitch : $past}]
+    return [expr {$inside > 0 && 2 * $inside < $m5_pitch}]
+}
+
+# a gap that the pins of one memory face is macro_gap wide, one that two
+# memories face holds both their channels and their units, and one that no
+# pins face is only the two halos
 set placed {}
-dict for {row halves} $rows {
-    set x [expr {$middle_x - $gap / 2.0}]
-    foreach role [lreverse [dict get $halves west]] {
+set sides [dict create]
+dict for {row members} $flow(memory_rows) {
+    set x $flow(memory_west)
+    set previous ""
+    foreach {role side} $members {
         set inst [dict get $macros $role]
-        set x [expr {$x - [width_of $inst]}]
-        lappend placed [list $role $row [expr {round($x / $site_width) * $site_width}]]
-        set x [expr {$x - $gap}]
-    }
-    set x [expr {$middle_x + $gap / 2.0}]
-    foreach role [dict get $halves east] {
-        set inst [dict get $macros $role]
-        lappend placed [list $role $row [expr {round($x / $site_width) * $site_width}]]
-        set x [expr {$x + [width_of $inst] + $gap}]
-    }
-}
-foreach entry $placed {
-    lassign $entry role row x
-    place_memory [dict get $macros $role] $row $x [expr {$x < $middle_x ? "east" : "west"}]
-}
-
-# pins toward their logic
-# a trial placement, by wire length alone, shows on which side of each memory
-# the cells on its data, address and enable pins gather (tie cells on the
-# write masks aside); the pin edge is turned to that side and the trial cells
-# are unplaced again
-global_placement -density $flow(place_density)
-foreach entry $placed {
-    lassign $entry role row x
-    set inst [dict get $macros $role]
-    set sum 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [string match *clk [[$iterm getMTerm] getName]]} continue
-        foreach other [$net getITerms] {
-            set cell [$other getInst]
-            if {[[$cell getMaster] isBlock] || [string match TIE* [[$cell getMaster] getName]]} continue
-            set cell_box [$cell getBBox]
-            set sum [expr {$sum + ([$cell_box xMin] + [$cell_box xMax]) / 2.0}]
-            incr count
+        if {$previous ne ""} {
+            set facing [expr {($previous eq "east") + ($side eq "west")}]
+            set x [expr {$x + [lindex [list [expr {2.0 * $flow(macro_halo)}] $flow(macro_gap) $flow(macro_gap_shared)] $facing]}]
         }
+        set x [expr {round($x / $site_width) * $site_width}]
+        while {[track_inside $x [expr {$x + [width_of $inst]}] $side]} {
+            set x [expr {$x + $site_width}]
+        }
+        lappend placed [list $role $row $x]
+        dict set sides $role $side
+        place_memory $inst $row $x $side
+        set x [expr {$x + [width_of $inst]}]
+        set previous $side
     }
-    set box [$inst getBBox]
-    set center [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set side [expr {$count && $sum / $count < $center ? "west" : "east"}]
-    # a delay line's logic lies on both sides of it, so the trial is close to a
-    # tie; its pins face west, toward the write side and its pointers, in every lane
-    if {[string match delay* $role]} {
-        set side west
-    }
-    place_memory $inst $row $x $side
-    dict set sides $role $side
 }
 
-# the report unit's cells in the trial, without the farthest tenth on each
-# side, mark where spare banks hold the pclk registers' delay cells
+# the report unit's cells in a trial placement, without the farthest tenth on
+# each side, mark where spare banks hold the pclk registers' delay cells
+global_placement -density $flow(place_density)
 set report_x {}
 set report_y {}
 foreach inst [$block getInsts] {

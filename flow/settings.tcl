@@ -20,7 +20,23 @@ set flow(north_pin_pitch) 0.384
 set flow(macro_masters) {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x64}
 set flow(pin_channel) 6.0
 set flow(macro_gap) 14.0
+set flow(macro_gap_shared) 30.0
 set flow(macro_halo) 1.0
+
+# memory rows, west to east, each memory with the side that its pins face;
+# the first stands memory_west from the die's west edge
+set flow(memory_rows) {
+    south {hist0 west hist1 east delay1 west delay0 east}
+    north {hist3 west hist2 east delay2 west delay3 east mean west}
+}
+set flow(memory_west) 26.784
+
+# memory guides for global placement: the units that serve a memory stand in
+# a strip this wide on its pin side, at this density; gates take their unit
+# from neighbours on nets of at most guide_fanout pins
+set flow(guide_width) 12.0
+set flow(guide_density) 0.6
+set flow(guide_fanout) 16
 
 # taps
 set flow(tap_master) TAPCELL_ASAP7_75t_L
@@ -104,9 +120,10 @@ set flow(macro_clock_buffer) BUFx12f_ASAP7_75t_SL
 set flow(clock_max_skew) 30
 set flow(clock_max_slew) 60
 
-# slews at ss run about 1.5 times those at tt, so 80 ps at ss keeps a clock
-# pin under the 60 ps at tt with some margin
-set flow(clock_resize_slew) 80
+# on the gated branches slews at tt come close to those at ss (60.9 ps at tt
+# on a buffer under 75 ps at ss), so buffers are sized from 65 ps at ss to
+# keep every clock pin under the 60 ps at tt
+set flow(clock_resize_slew) 65
 set flow(clock_gate_direct) ICGx2_ASAP7_75t_L
 set flow(clock_cluster_size) 24
 set flow(clock_cluster_diameter) 25

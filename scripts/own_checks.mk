@@ -9,9 +9,10 @@ OWN_SYNTH ?= $(FLOW_DIR)/1_synth.v
 OWN_TIMEOUT ?= 900
 
 OWN_CHECKS := scan-shift reset-x reset-x-netlist slvt-share sidechain-depth lookahead-planted clock-tree smoother-slack \
-  scan-enable check-views check-floorplan-final hold-census spare-cells
+  scan-enable check-views check-floorplan-final lane-figures hold-census spare-cells
 OWN_CASES := scan-shift-case reset-x-case macro-enable-case slvt-share-case sidechain-depth-case lookahead-planted-case \
-  clock-tree-case smoother-slack-case scan-enable-case check-views-case hold-census-case spare-cells-case
+  clock-tree-case smoother-slack-case scan-enable-case check-views-case lane-figures-case hold-census-case \
+  spare-cells-case
 
 .PHONY: own-checks spare-table $(OWN_CHECKS) $(OWN_CASES)
 
@@ -210,8 +211,6 @@ spare-table: spare-cells
 # lane units beside their own memories
 LANE_DEF ?= $(FLOW_DIR)/6_final.def
 lane_figures = python3 scripts/lane_figures.py --check $(foreach lef,$(CELL_LEFS),--lef $(lef))
-
-.PHONY: lane-figures lane-figures-case
 
 lane-figures:
 	@$(lane_figures) --def $(LANE_DEF) --tsv $(OWN_DIR)/lane-figures.tsv
