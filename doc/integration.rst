@@ -145,28 +145,38 @@ Clocks
    * - clock
      - period
      - uncertainty (setup, hold)
-     - insertion delay at SS, TT, FF (mean of the registers)
+     - insertion delay at SS, TT, FF (mean of the registers), release 2.0
+     - release 1.4
    * - ``clk``
      - 0.889 ns
      - 27 ps, 10 ps
-     - 210.9 ps, 156.8 ps, 128.5 ps (137.7 to 220.9 ps over the registers at SS)
+     - 194.0 ps, 145.5 ps, 120.7 ps (143.4 to 205.1 ps over the registers at
+       SS)
+     - 210.9 ps, 156.8 ps, 128.5 ps (137.7 to 220.9 ps)
    * - ``pclk``
      - 5.0 ns
      - 150 ps, 150 ps
-     - 207.2 ps, 155.4 ps, 127.4 ps (193.6 to 221.3 ps at SS)
+     - 203.0 ps, 152.7 ps, 126.2 ps (186.9 to 217.4 ps at SS)
+     - 207.2 ps, 155.4 ps, 127.4 ps (193.6 to 221.3 ps)
 
 The insertion delays are the mean arrivals at the registers' clock pins, with
 the final parasitics and a BUFx4 cell driving the clock port, from
-``make clock-tree`` on the final layout of run signoff-07. The ``clk`` range
-includes the memories' clock pins, which are clocked earlier on purpose
-(specification, section "Hold closure"): the earliest is lane 1's histogram at
-137.7 ps, and every flop arrives at 195.0 ps or later. The
+``make clock-tree`` on the final layout of each release (release 2.0: run
+``release-2.0``; release 1.4: run ``signoff-07``, whose base it keeps). Release
+2.0's tree is a new one on a new floorplan, so a chip that moves from release
+1.4 to release 2.0 takes its clock insertion again: 16.9 ps less for ``clk``
+and 4.2 ps less for ``pclk`` at SS, 7.8 ps and 1.2 ps less at FF. The
+``clk`` range includes the memories' clock pins, which are clocked earlier on
+purpose (specification, section "Hold closure"): the earliest is lane 3's
+histogram at 143.4 ps, and every flop arrives at 170.5 ps or later. The
 Liberty models carry the same clock paths inside their arcs, from an ideal
 edge at the block's pin, so the chip's own driver adds its delay on top. On
-the layout of run signoff-07 the flow's own timer gives ``clk`` 194.0 ps at SS
-and 119.0 ps at FF. The chip should balance its tree with the Liberty models
+release 2.0's final layout the flow's own timer gives ``clk`` 177.7 ps at SS
+and 111.4 ps at FF. The chip should balance its tree with the Liberty models
 in its own timing, not with either figure; the chip-level trial shows how (see
-`Arrangement in the chip`_). ``clk`` and ``pclk`` are asynchronous in mode
+`Arrangement in the chip`_), and its settings take release 2.0's insertion
+(``clk`` 171.5 ps at SS and 110.1 ps at FF without the pin's driver, against
+188.4 ps and 117.9 ps for release 1.4). ``clk`` and ``pclk`` are asynchronous in mode
 ``func``. Every crossing between them inside the block is bounded by one
 ``clk`` period and has no hold check. In mode ``shift`` both ports take the
 tester's scan clock at 100 MHz, in phase.
@@ -218,9 +228,9 @@ figures in the block's own terms.
 The SDC files count each budget from a clock pin named by ``-reference_pin``,
 as the block's own constraints do, so that one file serves every corner.
 Written out as numbers, the clock insertion delay would differ from timer to
-timer by more than the stream inputs' hold margin: the flow's timer reads
-``clk`` at 194.0 ps at SS, the project's own clock-tree check 210.9 ps with a
-BUFx4 on the pin (run signoff-07). The block's own constraints take the register nearest the
+timer by more than the stream inputs' hold margin: on release 2.0's layout the
+flow's timer reads ``clk`` at 177.7 ps at SS, the project's own clock-tree check
+194.0 ps with a BUFx4 on the pin. The block's own constraints take the register nearest the
 registers' mean arrival, whose name synthesis makes up and whose ``$`` a
 chip's tools must escape. The hand-off SDC counts instead from buffers that
 the flow's final stage names:
