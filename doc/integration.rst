@@ -150,13 +150,13 @@ Clocks
    * - ``clk``
      - 0.889 ns
      - 27 ps, 10 ps
-     - 194.0 ps, 145.5 ps, 120.7 ps (143.4 to 205.1 ps over the registers at
+     - 197.4 ps, 147.8 ps, 122.0 ps (134.3 to 215.6 ps over the registers at
        SS)
      - 210.9 ps, 156.8 ps, 128.5 ps (137.7 to 220.9 ps)
    * - ``pclk``
      - 5.0 ns
      - 150 ps, 150 ps
-     - 203.0 ps, 152.7 ps, 126.2 ps (186.9 to 217.4 ps at SS)
+     - 202.2 ps, 151.1 ps, 123.7 ps (190.5 to 207.5 ps at SS)
      - 207.2 ps, 155.4 ps, 127.4 ps (193.6 to 221.3 ps)
 
 The insertion delays are the mean arrivals at the registers' clock pins, with
@@ -164,18 +164,18 @@ the final parasitics and a BUFx4 cell driving the clock port, from
 ``make clock-tree`` on the final layout of each release (release 2.0: run
 ``release-2.0``; release 1.4: run ``signoff-07``, whose base it keeps). Release
 2.0's tree is a new one on a new floorplan, so a chip that moves from release
-1.4 to release 2.0 takes its clock insertion again: 16.9 ps less for ``clk``
-and 4.2 ps less for ``pclk`` at SS, 7.8 ps and 1.2 ps less at FF. The
+1.4 to release 2.0 takes its clock insertion again: 13.5 ps less for ``clk``
+and 5.0 ps less for ``pclk`` at SS, 6.5 ps and 3.7 ps less at FF. The
 ``clk`` range includes the memories' clock pins, which are clocked earlier on
-purpose (specification, section "Hold closure"): the earliest is lane 3's
-histogram at 143.4 ps, and every flop arrives at 170.5 ps or later. The
+purpose (specification, section "Hold closure"): the earliest is lane 1's
+histogram at 134.3 ps, and every flop arrives at 179.8 ps or later. The
 Liberty models carry the same clock paths inside their arcs, from an ideal
 edge at the block's pin, so the chip's own driver adds its delay on top. On
-release 2.0's final layout the flow's own timer gives ``clk`` 177.7 ps at SS
-and 111.4 ps at FF. The chip should balance its tree with the Liberty models
+release 2.0's final layout the flow's own timer gives ``clk`` 181.4 ps at SS
+and 113.0 ps at FF. The chip should balance its tree with the Liberty models
 in its own timing, not with either figure; the chip-level trial shows how (see
 `Arrangement in the chip`_), and its settings take release 2.0's insertion
-(``clk`` 171.5 ps at SS and 110.1 ps at FF without the pin's driver, against
+(``clk`` 174.9 ps at SS and 111.4 ps at FF without the pin's driver, against
 188.4 ps and 117.9 ps for release 1.4). ``clk`` and ``pclk`` are asynchronous in mode
 ``func``. Every crossing between them inside the block is bounded by one
 ``clk`` period and has no hold check. In mode ``shift`` both ports take the
@@ -229,8 +229,8 @@ The SDC files count each budget from a clock pin named by ``-reference_pin``,
 as the block's own constraints do, so that one file serves every corner.
 Written out as numbers, the clock insertion delay would differ from timer to
 timer by more than the stream inputs' hold margin: on release 2.0's layout the
-flow's timer reads ``clk`` at 177.7 ps at SS, the project's own clock-tree check
-194.0 ps with a BUFx4 on the pin. The block's own constraints take the register nearest the
+flow's timer reads ``clk`` at 181.4 ps at SS, the project's own clock-tree check
+197.4 ps with a BUFx4 on the pin. The block's own constraints take the register nearest the
 registers' mean arrival, whose name synthesis makes up and whose ``$`` a
 chip's tools must escape. The hand-off SDC counts instead from buffers that
 the flow's final stage names:
@@ -245,27 +245,33 @@ the flow's final stage names:
      - ``func``
      - the buffer of the tree whose early and late arrival lie nearest those
        of the constraints' register at SS and FF
-   * - ``clk_shift_reference/Y``, ``pclk_shift_reference/Y``
+   * - ``clk_shift_reference/Y``, and ``pclk_shift_reference/Y`` where
+       ``pclk_reference`` stands behind a gate
      - ``shift``
      - the same, among the buffers ahead of every clock gate
 
 Shift holds every clock gate's test enable at 1, and the open timer then
 passes no rising edge through the gate, so a budget on a pin behind a gate
-would be void there. The choice is made with the open timer, one corner a
-session, on the extraction of the routed layout. ``make check-views`` times
-the final netlist and extraction with each hand-off SDC and with the block's
-own constraints at SS and FF and holds every port's slack within 2 ps, and
-within 3 ps for the ports of a shift reference. A buffer rarely matches the
-constraints' register in early and late arrival alike, because its clock path
-holds another mix of cells and wire under the 5% derate, and a shift reference
-must stand ahead of every gate. The clock-tree stage therefore sizes every
-clock gate that drives flops with no buffer between to ICGx2, which narrows
-the spread between those flops' early and late arrival to what a buffer
-ahead of the gates shows. On the final layout the ``clk`` references lie
-0.28 ps (``func``) and 2.56 ps (``shift``) from that register and the ``pclk``
-ones 0.72 ps and 2.27 ps, and the worst differences were 0.88 ps (setup at FF)
-in ``func`` and 2.56 ps (hold at SS) in ``shift`` (``make check-views`` on the
-final layout of run signoff-07).
+would be void there. Where a ``func`` reference already stands ahead of every
+gate, shift counts from it too. The choice is made with the open timer, one
+corner a session, on the extraction of the routed layout. ``make
+check-views`` times the final netlist and extraction with each hand-off SDC
+and with the block's own constraints at SS and FF and holds every port's
+slack within 2 ps, and within 3 ps for the ports of a shift reference. A
+buffer rarely matches the constraints' register in early and late arrival
+alike, because its clock path holds another mix of cells and wire under the
+5% derate, and a shift reference must stand ahead of every gate. The
+clock-tree stage therefore sizes every clock gate to ICGx2 before it builds
+the tree, which narrows the spread between the gated flops' early and late
+arrival to what a buffer ahead of the gates shows, and lets the builder
+balance the tree against the gates as they stay (run ``derivative-02``).
+
+In release 2.0 ``pclk_reference`` stands ahead of every gate, so the ``shift``
+SDC counts the ``pclk`` budgets from ``pclk_reference/Y``, where release 1.4's
+counted them from ``pclk_shift_reference/Y``; this is the one difference
+between the two releases' SDC files. The ``func`` SDC is equal. On the final
+layout the ``clk`` references lie 0.62 ps (``func``) and 2.20 ps (``shift``)
+from that register and the ``pclk`` one 0.81 ps (both modes).
 
 Resets
 ------

@@ -25,6 +25,20 @@ puts "cts: [llength $macro_clocks] memory clock pins held off the tree"
 # the tree is built with both modes loaded, clocks still ideal
 read_modes
 
+# clock gates sized before the tree
+# behind an ICGx1 a register's late arrival at ss comes well after its early
+# one, more than any buffer ahead of the gates spreads, which put the register
+# at the mean clk arrival 3.7 ps after them; every gate is sized up first, so
+# that the builder balances the tree against the gates as they stay
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne $flow(clock_gate_master)} {
+        replace_cell [$inst getName] $flow(clock_gate_master)
+        incr gates
+    }
+}
+puts "cts: $gates clock gates set to $flow(clock_gate_master) ahead of the tree"
+
 # tree
 # the trunk rule is given below, net by net, so the builder applies none
 estimate_parasitics -placement
@@ -126,29 +140,6 @@ dict for {key iterms} $memories {
     }
     incr count
 }
-
-# clock gates that drive flops
-# a gate with flops on its own output, no buffer between, is sized up: on
-# ICGx1 those flops' late arrival at ss came 34 ps after their early one,
-# more than any buffer ahead of the gates spreads, and the shift reference
-# must stand ahead of the gates and match the register at the mean arrival
-set gates 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set direct 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-            set direct 1
-        }
-    }
-    if {$direct && [[$inst getMaster] getName] ne $flow(clock_gate_direct)} {
-        replace_cell [$inst getName] $flow(clock_gate_direct)
-        incr gates
-    }
-}
-puts "cts: $gates clock gates that drive flops set to $flow(clock_gate_direct)"
 
 # constraints with the tree
 set clock_tree_built 1

@@ -374,13 +374,15 @@ foreach row {south north} {
     foreach left [lrange $members 0 end-1] right [lrange $members 1 end] {
         set left_box [[dict get $macros [lindex $left 0]] getBBox]
         set right_box [[dict get $macros [lindex $right 0]] getBBox]
+        # the mouth is where the shorter memory ends and the gap opens; past
+        # it only the taller one's side stands, with its own pin channel
         if {$row eq "south"} {
-            set low [expr {min([$left_box yMax], [$right_box yMax]) - $mouth}]
-            set high [expr {max([$left_box yMax], [$right_box yMax]) + $mouth}]
+            set end [expr {min([$left_box yMax], [$right_box yMax])}]
         } else {
-            set low [expr {min([$left_box yMin], [$right_box yMin]) - $mouth}]
-            set high [expr {max([$left_box yMin], [$right_box yMin]) + $mouth}]
+            set end [expr {max([$left_box yMin], [$right_box yMin])}]
         }
+        set low [expr {$end - $mouth}]
+        set high [expr {$end + $mouth}]
         lappend clear [list [$left_box xMax] $low [$right_box xMin] $high]
         lappend gaps [list $row [lindex $left 0] [lindex $right 0] [$left_box xMax] [$right_box xMin]]
     }

@@ -124,7 +124,7 @@ set flow(clock_max_slew) 60
 # on a buffer under 75 ps at ss), so buffers are sized from 65 ps at ss to
 # keep every clock pin under the 60 ps at tt
 set flow(clock_resize_slew) 65
-set flow(clock_gate_direct) ICGx2_ASAP7_75t_L
+set flow(clock_gate_master) ICGx2_ASAP7_75t_L
 set flow(clock_cluster_size) 24
 set flow(clock_cluster_diameter) 25
 set flow(clock_trunk_rule) {-spacing *2}
