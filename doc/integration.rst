@@ -150,13 +150,13 @@ Clocks
    * - ``clk``
      - 0.889 ns
      - 27 ps, 10 ps
-     - 197.4 ps, 147.8 ps, 122.0 ps (134.3 to 215.6 ps over the registers at
+     - 190.6 ps, 142.1 ps, 116.6 ps (156.5 to 203.4 ps over the registers at
        SS)
      - 210.9 ps, 156.8 ps, 128.5 ps (137.7 to 220.9 ps)
    * - ``pclk``
      - 5.0 ns
      - 150 ps, 150 ps
-     - 202.2 ps, 151.1 ps, 123.7 ps (190.5 to 207.5 ps at SS)
+     - 199.2 ps, 151.0 ps, 125.5 ps (194.1 to 203.8 ps at SS)
      - 207.2 ps, 155.4 ps, 127.4 ps (193.6 to 221.3 ps)
 
 The insertion delays are the mean arrivals at the registers' clock pins, with
@@ -164,18 +164,18 @@ the final parasitics and a BUFx4 cell driving the clock port, from
 ``make clock-tree`` on the final layout of each release (release 2.0: run
 ``release-2.0``; release 1.4: run ``signoff-07``, whose base it keeps). Release
 2.0's tree is a new one on a new floorplan, so a chip that moves from release
-1.4 to release 2.0 takes its clock insertion again: 13.5 ps less for ``clk``
-and 5.0 ps less for ``pclk`` at SS, 6.5 ps and 3.7 ps less at FF. The
+1.4 to release 2.0 takes its clock insertion again: 20.3 ps less for ``clk``
+and 8.0 ps less for ``pclk`` at SS, 11.9 ps and 1.9 ps less at FF. The
 ``clk`` range includes the memories' clock pins, which are clocked earlier on
-purpose (specification, section "Hold closure"): the earliest is lane 1's
-histogram at 134.3 ps, and every flop arrives at 179.8 ps or later. The
+purpose (specification, section "Hold closure"): the earliest is lane 2's
+delay line at 156.5 ps, and every flop arrives at 174.0 ps or later. The
 Liberty models carry the same clock paths inside their arcs, from an ideal
 edge at the block's pin, so the chip's own driver adds its delay on top. On
-release 2.0's final layout the flow's own timer gives ``clk`` 181.4 ps at SS
-and 113.0 ps at FF. The chip should balance its tree with the Liberty models
+release 2.0's final layout the flow's own timer gives ``clk`` 176.1 ps at SS
+and 108.4 ps at FF. The chip should balance its tree with the Liberty models
 in its own timing, not with either figure; the chip-level trial shows how (see
 `Arrangement in the chip`_), and its settings take release 2.0's insertion
-(``clk`` 174.9 ps at SS and 111.4 ps at FF without the pin's driver, against
+(``clk`` 168.1 ps at SS and 106.0 ps at FF without the pin's driver, against
 188.4 ps and 117.9 ps for release 1.4). ``clk`` and ``pclk`` are asynchronous in mode
 ``func``. Every crossing between them inside the block is bounded by one
 ``clk`` period and has no hold check. In mode ``shift`` both ports take the
@@ -229,8 +229,8 @@ The SDC files count each budget from a clock pin named by ``-reference_pin``,
 as the block's own constraints do, so that one file serves every corner.
 Written out as numbers, the clock insertion delay would differ from timer to
 timer by more than the stream inputs' hold margin: on release 2.0's layout the
-flow's timer reads ``clk`` at 181.4 ps at SS, the project's own clock-tree check
-197.4 ps with a BUFx4 on the pin. The block's own constraints take the register nearest the
+flow's timer reads ``clk`` at 176.1 ps at SS, the project's own clock-tree check
+190.6 ps with a BUFx4 on the pin. The block's own constraints take the register nearest the
 registers' mean arrival, whose name synthesis makes up and whose ``$`` a
 chip's tools must escape. The hand-off SDC counts instead from buffers that
 the flow's final stage names:
@@ -270,8 +270,8 @@ In release 2.0 ``pclk_reference`` stands ahead of every gate, so the ``shift``
 SDC counts the ``pclk`` budgets from ``pclk_reference/Y``, where release 1.4's
 counted them from ``pclk_shift_reference/Y``; this is the one difference
 between the two releases' SDC files. The ``func`` SDC is equal. On the final
-layout the ``clk`` references lie 0.62 ps (``func``) and 2.20 ps (``shift``)
-from that register and the ``pclk`` one 0.81 ps (both modes).
+layout the ``clk`` references lie 0.50 ps (``func``) and 1.53 ps (``shift``)
+from that register and the ``pclk`` one 1.14 ps (both modes).
 
 Resets
 ------

@@ -163,13 +163,13 @@ if {[dict size $macros] != 2 * $flow(lanes) + 1} {
 
 # rows of memories
 # west to east, each memory with the side that its pins face. The outer
-# lane of a row (lane 0 south, lane 3 north) has its pins at the row's ends,
-# where its logic gathers, so its histogram stands first with its pins west
-# toward its input and peak path, and its delay line faces east toward its
-# gain and output. The inner lane's histogram and delay line face each other
-# across one channel that opens toward the inner lane's band. The mean memory
-# closes the north row under the apb pins, its pins west toward the mean
-# unit and the report unit
+# lane of a row (lane 0 south, lane 3 north) has its pins at the row's ends:
+# its histogram stands first with its pins east, toward the gap where its
+# pipeline stands and toward the report and mean units that read it, and
+# its delay line faces east toward its gain and output. The inner lane's
+# histogram and delay line face each other across one channel that opens
+# toward the inner lane's band. The mean memory closes the north row, its
+# pins west toward the mean unit and the report unit
 proc width_of {inst} {
     return [microns [[$inst getMaster] getWidth]]
 }

@@ -26,8 +26,8 @@ set flow(macro_halo) 1.0
 # memory rows, west to east, each memory with the side that its pins face;
 # the first stands memory_west from the die's west edge
 set flow(memory_rows) {
-    south {hist0 west hist1 east delay1 west delay0 east}
-    north {hist3 west hist2 east delay2 west delay3 east mean west}
+    south {hist0 east hist1 east delay1 west delay0 east}
+    north {hist3 east hist2 east delay2 west delay3 east mean west}
 }
 set flow(memory_west) 26.784
 
@@ -118,7 +118,11 @@ set flow(clock_buffers) {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75
 set flow(clock_leaf_buffer) BUFx8_ASAP7_75t_SL
 set flow(macro_clock_buffer) BUFx12f_ASAP7_75t_SL
 set flow(clock_max_skew) 30
-set flow(clock_max_slew) 60
+
+# the builder's slew aim, below the 60 ps that sign-off allows at TT, because
+# its estimate of a long trunk runs short: the root net of 332 um read under
+# 60 ps to the builder and 62.7 ps at TT on the final layout
+set flow(clock_max_slew) 50
 
 # on the gated branches slews at tt come close to those at ss (60.9 ps at tt
 # on a buffer under 75 ps at ss), so buffers are sized from 65 ps at ss to

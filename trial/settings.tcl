@@ -54,13 +54,13 @@ set trial(launch_delay_buffer) BUFx4f_ASAP7_75t_SL
 
 # mean insertion from the pin to the block's registers, where the port
 # budgets count from: make clock-tree gives it with a BUFx4 driving the pin
-# (clk 197.4 ps at SS and 122.0 ps at FF, pclk 202.2 ps and 123.7 ps, on the
+# (clk 190.6 ps at SS and 116.6 ps at FF, pclk 199.2 ps and 125.5 ps, on the
 # layout of run derivative-02), less that driver's 22.5 ps at SS and 10.6 ps
 # at FF
-set trial(insertion_ss) 174.9
-set trial(insertion_ff) 111.4
-set trial(apb_insertion_ss) 179.7
-set trial(apb_insertion_ff) 113.1
+set trial(insertion_ss) 168.1
+set trial(insertion_ff) 106.0
+set trial(apb_insertion_ss) 176.7
+set trial(apb_insertion_ff) 114.9
 
 # a buffer just outside each input pin of each instance
 set trial(pin_buffer) BUFx4f_ASAP7_75t_SL
