@@ -247,6 +247,29 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - 0
      - 0
      - 59.9% (8,810 um2)
+   * - ``derivative-01``
+     - d910b29
+     - cause on release 1.3's floorplan at global placement; floorplans P1,
+       P2 and P3 through the tree and global route, P3 taken (figures of P3
+       after the tree; P2 overflowed on 2 gcell edges)
+     - +31.1 ps
+     - 0
+     - +5.3 ps
+     - 0
+     -
+     -
+   * - ``derivative-02``
+     - c322f1f, 35d3e08, 0917f6a
+     - recorded sign-off of the derivative on three layouts: the first
+       failed the shift reference and spare reach, the second CI's floorplan
+       check at global placement; the third passed, recorded, own checks and
+       power report
+     - +35.5 ps
+     - 0
+     - +6.5 ps
+     - 0
+     - 0
+     - 59.5% (8,839 um2)
 
 The flow's own figures for each stage are printed by ``flow/reports.tcl``
 into the stage logs under ``build/flow/`` (lines that begin with the stage's

@@ -358,3 +358,7 @@ the middle (lane 0 at x 109.0 um, lane 3 at x 97.5 um), so their 32-bit
 sample runs about 100 um from the input registers at the west edge; only the
 units that serve the memories are held, and holding the input units as well
 cost the wire and setup given above.
+
+The sign-off of this floorplan (run ``derivative-02``) turned the outer
+lanes' histograms east and changed the clock tree; the release's own figures
+stand in the specification's floorplan section and in run ``derivative-02``.

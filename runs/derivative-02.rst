@@ -76,11 +76,11 @@ the gap opens. Past it only the taller memory's side stands, with its own pin
 channel. The rebuilt floorplan has 99 banks (104 in the first layout), and the
 worst reach is 19.3 um.
 
-Recorded run on the fixed layout
---------------------------------
+Second layout
+-------------
 
 ``signoff run signoff/txpm.toml --record`` on the fixed layout (commit
-35d3e08) renewed ``runs/signoff.csv``:
+35d3e08) gave:
 
 ::
 
@@ -93,7 +93,8 @@ failing as it must), and ``make trial trial-case``, ``spare-cells`` (worst
 reach 19.3 um), ``clock-tree`` (port registers 17.2 ps from the mean, clock
 slew 59.8 ps at TT), ``check-floorplan-final``, ``lane-figures`` (8 of 8),
 ``slvt-share``, ``smoother-slack``, ``scan-shift`` and ``scan-enable``
-passed. The remaining own checks ran in the release run.
+passed. CI on that commit then failed its floorplan check (below), so this layout
+was not released.
 
 .. list-table::
    :header-rows: 1
@@ -126,3 +127,86 @@ passed. The remaining own checks ran in the release run.
 The clock slew at TT is 0.2 ps inside its 60 ps. It is read on the final
 layout with the extracted wires, and the sign-off's own slew check, against
 Liberty's limits, passes with room.
+
+Outer histograms turned east
+----------------------------
+
+CI judges the memory pin sides on the scan-stitched global placement, where
+the nets at a memory's pins are not yet buffered and count every load. There
+the loads of histograms 0 and 3, facing west onto their pipeline's strip,
+lay 22.9 and 22.3 um east of their middle, because the report and mean units
+that read and feed the histograms stand east of them:
+
+::
+
+    check_floorplan: FAIL  hist0 pins face west, its logic lies +22.9 um from its middle (550 pins)
+    check_floorplan: FAIL  hist3 pins face west, its logic lies +22.3 um from its middle (565 pins)
+
+On the final layout, after repair had buffered those nets at the pins, both
+passed at -12 um. Both histograms now face east onto a 14 um gap that holds
+their pipeline's strip, and every memory passes at global placement (hist0
++26.3 um, hist3 +26.1 um, pins east) and on the final layout.
+
+The new tree's root net ran 332 um from the root buffer to its farthest
+load, which read 62.7 ps at TT on the final layout (2 pins over 60 ps), and
+sizing the tree's buffers from 55 ps at SS left it at 62.7 ps, since the
+root buffer is the largest and the slew is the wire's. The builder now aims
+at 50 ps instead of 60 ps and divides that net, and the worst clock pin reads
+48.7 ps at TT.
+
+The recorded run on this layout (commit 0917f6a), ``signoff run
+signoff/txpm.toml --record``, renewed ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS txpm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    figures: ... cell_area_um2=8839 wire_length_um=3.2999e+05 power_mw=107.66
+      period_ns=0.889 setup_slack_ns=0.035548 hold_slack_ns=0.006544 ...
+
+CI on commit 0917f6a passed 9 of 9 in 14.2 minutes. ``make own-checks`` on
+the same layout passed every check and failing case, among them
+``check-views`` (11 of 11), ``check-floorplan-final``, ``lane-figures`` (8 of
+8), ``hold-census`` (1,359 cells against 2,482) and ``spare-cells`` (104 banks,
+2.11% of the standard-cell area, worst reach 17.1 um, revision 0x02), and
+``make power-report`` gave the standard cells 8,652.73 um2 without the spare
+cells (limit 8,690) and 33.463 mW at TT with them (limit 33.65). On the
+second layout the same report had read 33.654 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (revision 2)
+     - derivative (commit 0917f6a)
+   * - setup at SS (sign-off)
+     - +40.7 ps
+     - +35.5 ps
+   * - hold at FF (sign-off, func and shift)
+     - +5.2 ps
+     - +6.5 ps
+   * - wire
+     - 314,495 um
+     - 329,986 um (+4.9%)
+   * - standard-cell area
+     - 8,809.8 um2
+     - 8,839.0 um2
+   * - power on the workload at TT
+     - 107.6 mW
+     - 107.7 mW
+   * - lane-figures
+     - 5 of 8 (release 1.3's layout)
+     - 8 of 8
+   * - memories with their logic on the pin side
+     - 8 of 9 (histogram 2 12.0 um on the far side)
+     - 9 of 9
+   * - worst clock pin slew at TT
+     - 53.9 ps
+     - 48.7 ps
+   * - port registers from the mean arrival
+     - 15.9 ps
+     - 16.7 ps
+
+The wire is longer by 4.9%: the histogram pipelines and delay-line logic now
+stand at their own memories rather than where the lanes' other logic and the
+report unit drew them, and the outer lanes' input units lie east of the
+middle, about 100 um from their input registers at the west edge.
