@@ -345,7 +345,7 @@ the plan was corrected for it. The last column names the testbench run
        release 1.4's, as a change that the chip takes; the trial passes with
        it and its failing case still fails; the LEF and the port budgets stay
        equal
-     - ``make trial`` and ``trial-case`` in the release 2.0 run
+     - ``make trial`` and ``trial-case`` on the views of run ``derivative-02`` (pass, the case fails)
    * - Z3
      - a floorplan chosen at global placement cannot see the checks that
        failed before: the wider gap of run signoff-07 passed the memory-side
@@ -369,7 +369,7 @@ the plan was corrected for it. The last column names the testbench run
        height; the target is measured on the units that serve each memory,
        and the specification's lane bands are rewritten to what the
        floorplan does
-     - ``make lane-figures`` on the release 2.0 layout
+     - ``make lane-figures`` on the layout of run ``derivative-02`` (8 of 8)
    * - Z5
      - the revision rule contradicts itself: a fix made on both bases under
        "next free number" would read 3 on one base and 4 on the other

@@ -161,8 +161,9 @@ Clocks
 
 The insertion delays are the mean arrivals at the registers' clock pins, with
 the final parasitics and a BUFx4 cell driving the clock port, from
-``make clock-tree`` on the final layout of each release (release 2.0: run
-``release-2.0``; release 1.4: run ``signoff-07``, whose base it keeps). Release
+``make clock-tree`` on the final layout of each release (release 2.0: the
+recorded layout of run ``derivative-02``, until its release run; release 1.4:
+run ``signoff-07``, whose base it keeps). Release
 2.0's tree is a new one on a new floorplan, so a chip that moves from release
 1.4 to release 2.0 takes its clock insertion again: 20.3 ps less for ``clk``
 and 8.0 ps less for ``pclk`` at SS, 11.9 ps and 1.9 ps less at FF. The
