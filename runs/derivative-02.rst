@@ -210,3 +210,26 @@ The wire is longer by 4.9%: the histogram pipelines and delay-line logic now
 stand at their own memories rather than where the lanes' other logic and the
 report unit drew them, and the outer lanes' input units lie east of the
 middle, about 100 um from their input registers at the west edge.
+
+DRC windows
+-----------
+
+The recorded run's DRC deck judged 44 of the die's 216 windows. Four seeded
+draws on the same layout (``signoff run signoff/txpm.toml --only drc --seed
+N``, seeds 1 to 4, two at a time with nothing else running) each passed and
+judged 44 windows, and together with the recorded run they judged 131
+(``scripts/drc_windows.py``). The draws stopped there for time; the release
+run and its draws are still to come. The 85 windows never judged, with the
+share of each over a memory (29 of them at least half over one), are::
+
+   0.6 (0%), 0.7 (0%), 0.8 (0%), 1.3 (0%), 1.7 (0%), 1.9 (0%), 1.10 (0%), 1.11 (0%)
+   2.0 (20%), 2.2 (23%), 2.3 (13%), 2.5 (0%), 2.9 (23%), 2.11 (20%), 3.0 (57%), 3.1 (64%)
+   3.2 (64%), 3.5 (0%), 3.7 (0%), 3.9 (64%), 3.10 (64%), 3.11 (57%), 4.1 (0%), 4.2 (0%)
+   4.8 (0%), 4.9 (0%), 5.0 (77%), 5.1 (87%), 5.2 (87%), 5.4 (0%), 5.10 (87%), 5.11 (77%)
+   6.5 (0%), 6.7 (0%), 6.11 (0%), 7.6 (0%), 7.11 (0%), 8.0 (0%), 8.2 (0%), 8.3 (0%)
+   8.7 (0%), 8.8 (0%), 8.9 (0%), 8.11 (0%), 9.0 (77%), 9.1 (87%), 9.2 (87%), 9.9 (87%)
+   9.10 (87%), 9.11 (77%), 10.1 (86%), 10.2 (86%), 10.3 (1%), 10.9 (86%), 10.10 (86%), 10.11 (76%)
+   11.0 (1%), 11.1 (1%), 11.3 (0%), 11.6 (0%), 11.7 (0%), 11.9 (1%), 11.11 (1%), 12.3 (0%)
+   12.6 (0%), 12.9 (0%), 13.2 (0%), 13.3 (0%), 13.7 (0%), 13.10 (0%), 13.11 (0%), 14.1 (0%)
+   14.8 (89%), 14.9 (89%), 14.10 (89%), 15.2 (0%), 15.7 (39%), 15.8 (85%), 15.9 (85%), 15.10 (85%)
+   15.11 (75%), 16.6 (0%), 16.7 (0%), 17.0 (0%), 17.9 (0%)
