@@ -161,8 +161,8 @@ Clocks
 
 The insertion delays are the mean arrivals at the registers' clock pins, with
 the final parasitics and a BUFx4 cell driving the clock port, from
-``make clock-tree`` on the final layout of each release (release 2.0: the
-recorded layout of run ``derivative-02``, until its release run; release 1.4:
+``make clock-tree`` on the final layout of each release (release 2.0: run
+``release-2.0``, whose layout equals run ``derivative-02``'s; release 1.4:
 run ``signoff-07``, whose base it keeps). Release
 2.0's tree is a new one on a new floorplan, so a chip that moves from release
 1.4 to release 2.0 takes its clock insertion again: 20.3 ps less for ``clk``
@@ -635,30 +635,25 @@ Open items
 The following stand open at this release. The first is a miss of one of the
 project's own floorplan targets.
 
-- Histogram 2 faces its pins east, toward delay line 2, while the cells on its
-  pins lie 12.0 um west of its middle on average, 1.8 um more than half its
-  width and its pin channel allow. Its read-data loads sit against its west
-  edge and its address registers 24 to 30 um west, so the read data cross the
-  macro on M5 to M7. Sign-off timing is met on these paths as on every other
-  (``runs/signoff-07.rst``).
-- Release 1.4's change in metal used 23 spares. The banks as placed still
-  put every cell within 18.0 um of a spare of each kind, but the free spares
-  left reach the open core's cells within 22.0 um for NOR2 and 31.9 um for
-  AO21, over the 20 um that a later change in metal was planned with; a
-  change near lane 1's log2 converters would need a longer wire or another
-  function of its gates (``make spare-cells`` on release 1.4's layout).
+- Each lane's histogram pipeline and delay-line logic lie beside their own
+  memory's pins, but the rest of each lane is placed freely. The inner lanes'
+  input and peak units lie in the row's corners beside the outer lane's
+  histogram and the outer lanes' east of the middle, so the stream paths of
+  the two lanes in a row cross each other's memories (specification, section
+  "Floorplan"). Three arrangements aimed at it are recorded in run
+  ``derivative-01``. Sign-off timing is met on these paths as on every other.
 - The memories are abstract views (see Estimates). The chip must bring their
   layout, and their timing, power and pin drop must be confirmed with real
   views.
 - The DRC deck of the sign-off judges a sample of the die's 216 windows of
   9.65 um in each run. On this layout the release run and 16 further draws
-  judged and passed 185 windows, and 31 were never judged, 20 of them at
-  least half over a memory (``runs/release-1.3.rst`` lists them).
-- The block alone has a few picoseconds of hold slack at FF on ``s_axis_tdata`` into
-  the lanes' input registers, with an outside minimum of 0. In the trial, with
-  the neighbour clocked as above, it was +16.0 ps; a chip that clocks the
-  crest-factor reduction registers earlier than the block's must time the
-  stream inputs with its own tree.
+  judged and passed 177 windows, and 39 were never judged, 26 of them at
+  least half over a memory (``runs/release-2.0.rst`` lists them).
+- The stream inputs are timed for hold with an outside minimum of 0. In the
+  trial, with the neighbour clocked as above, the top's worst hold at FF was
+  +24.0 ps (release 1.4 +16.0 ps); a chip that clocks the crest-factor
+  reduction registers earlier than the block's must time the stream inputs
+  with its own tree.
 - Flat timing of a chip with the block's netlist needs a timer that joins
   the block's extraction to the chip's at the block's pins; the open timer
   did not (see `Arrangement in the chip`_).

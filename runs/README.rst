@@ -270,6 +270,17 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - 0
      - 0
      - 59.5% (8,839 um2)
+   * - ``release-2.0``
+     - e84bafd
+     - release sign-off of the derivative from a fresh clone, views, trial,
+       own checks, power report and flat trial, all passed; further DRC
+       draws
+     - +35.5 ps
+     - 0
+     - +6.5 ps
+     - 0
+     - 0
+     - 59.5% (8,839 um2)
 
 The flow's own figures for each stage are printed by ``flow/reports.tcl``
 into the stage logs under ``build/flow/`` (lines that begin with the stage's

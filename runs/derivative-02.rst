@@ -185,8 +185,8 @@ second layout the same report had read 33.654 mW.
      - +5.2 ps
      - +6.5 ps
    * - wire
-     - 314,495 um
-     - 329,986 um (+4.9%)
+     - 315,507 um
+     - 329,986 um (+4.6%)
    * - standard-cell area
      - 8,809.8 um2
      - 8,839.0 um2
@@ -206,7 +206,7 @@ second layout the same report had read 33.654 mW.
      - 15.9 ps
      - 16.7 ps
 
-The wire is longer by 4.9%: the histogram pipelines and delay-line logic now
+The wire is longer by 4.6%: the histogram pipelines and delay-line logic now
 stand at their own memories rather than where the lanes' other logic and the
 report unit drew them, and the outer lanes' input units lie east of the
 middle, about 100 um from their input registers at the west edge.
