@@ -172,6 +172,7 @@ module txpm_report_apb #(
   logic        copy_start_q;
   logic        config_request_q;
   logic        request_next;
+  logic        copy_pending;
   logic        copy_in_flight;
 
   // address map
@@ -248,8 +249,8 @@ module txpm_report_apb #(
   // and on the acknowledge for a core access
   // pready is low while the apb side is in reset, and an access whose setup
   // cycle fell in the reset is decoded in the first cycle after it
-  // a register file write that meets a copy in flight waits until the
-  // acknowledge is seen
+  // a register file write that meets an earlier write's copy waits until
+  // that copy is acknowledged
   always_ff @(posedge pclk) begin
     if (apb_rst) begin
       fresh_q <= 1'b1;
@@ -290,7 +291,7 @@ module txpm_report_apb #(
         end else begin
           pslverr_q <= decode_error;
           prdata_q <= pwrite || decode_error ? 32'd0 : register_data;
-          if (file_write && request_next) begin
+          if (file_write && copy_pending) begin
             pready_q <= 1'b0;
             write_wait_q <= 1'b1;
           end
@@ -299,7 +300,7 @@ module txpm_report_apb #(
 
       if (!pready_q && !fresh_q) begin
         if (write_wait_q) begin
-          if (!request_next) begin
+          if (!copy_pending) begin
             pready_q <= 1'b1;
             write_wait_q <= 1'b0;
           end
@@ -549,22 +550,24 @@ module txpm_report_apb #(
 
   // configuration copy
   // the core copies straight from the register file, which must stay still
-  // from the rise of the request until the acknowledge is seen. The request
-  // rises a cycle after the copy starts, which keeps the write-to-lane
-  // latency that the interface states, and a write taken in that cycle holds
-  // it back one more cycle.
-  // an apb reset is not held off. The core takes its copy within four clk
-  // edges of the request, well inside a pclk period, so the reset reaches
-  // the file only after the copy
+  // from the rise of the request until the acknowledge is seen. A write waits
+  // while an earlier write is still to be copied, so that every value reaches
+  // the lanes in its own copy. The request rises at least a cycle after the
+  // copy starts, which keeps the write-to-lane latency that the interface
+  // states, and the start does not wait for the previous acknowledge to fall.
+  // an apb reset is not held off. The file changes one pclk period after the
+  // request rises, and the core has its copy by then only while four clk
+  // periods and the crossing bound fit in that period
   always_comb begin
     if (config_request_q) begin
       request_next = !config_ack && !core_in_reset;
     end else begin
-      request_next = copy_start_q && !core_in_reset && !register_write;
+      request_next = copy_start_q && !config_ack && !core_in_reset;
     end
   end
 
-  // a new copy starts only once the acknowledge is seen low
+  assign copy_pending = !core_in_reset && (dirty_q || copy_start_q || request_next);
+
   always_ff @(posedge pclk) begin
     if (apb_rst) begin
       dirty_q <= 1'b1;
@@ -574,7 +577,7 @@ module txpm_report_apb #(
       config_request_q <= request_next;
       if (copy_start_q) begin
         copy_start_q <= !request_next && !core_in_reset;
-      end else if (!config_request_q && dirty_q && !config_ack && !core_in_reset) begin
+      end else if (!config_request_q && dirty_q && !register_write && !core_in_reset) begin
         copy_start_q <= 1'b1;
       end
 
