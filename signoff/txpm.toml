@@ -102,10 +102,23 @@ scheme = "synchroniser"
 from = ["u_report.u_apb.config_request_q", "u_report.u_apb.access_request_q", "u_report.u_core.config_ack_q", "u_report.u_core.access_ack_q"]
 reason = "request and acknowledge of the report unit's two handshakes, each into a two-flop synchronizer"
 
+# register file: a write waits for the acknowledge, but an apb reset does not
 [[crossing]]
 scheme = "qualified"
-from = ["u_report.u_apb.enable_q", "u_report.u_apb.limit_q", "u_report.u_apb.scale_q", "u_report.u_apb.attack_q", "u_report.u_apb.release_q", "u_report.u_apb.lookahead_q", "u_report.u_apb.op_thresh_q", "u_report.u_apb.gain_thresh_q", "u_report.u_apb.op_hold_q", "u_report.u_apb.gain_hold_q", "u_report.u_apb.win_len_q", "u_report.u_apb.access_address_q", "u_report.u_apb.access_write_q", "u_report.u_apb.access_write_data_q", "u_report.u_core.result_q", "u_report.u_core.error_q"]
-reason = "held stable by the sending side from the request until the synchronized acknowledge returns"
+from = ["u_report.u_apb.enable_q", "u_report.u_apb.limit_q", "u_report.u_apb.scale_q", "u_report.u_apb.attack_q", "u_report.u_apb.release_q", "u_report.u_apb.lookahead_q", "u_report.u_apb.op_thresh_q", "u_report.u_apb.gain_thresh_q", "u_report.u_apb.op_hold_q", "u_report.u_apb.gain_hold_q", "u_report.u_apb.win_len_q"]
+reason = "no write changes the file from the request until the synchronized acknowledge returns; an apb reset changes it one pclk period after the request rises, and the core has loaded its copy by then, since the request's 889 ps bound and four clk periods (4,445 ps) end before the 5,000 ps pclk period less its 150 ps uncertainty"
+
+# core access: the apb side reloads these only in a setup cycle, and an apb
+# reset makes every cycle with psel high one
+[[crossing]]
+scheme = "qualified"
+from = ["u_report.u_apb.access_address_q", "u_report.u_apb.access_write_q", "u_report.u_apb.access_write_data_q"]
+reason = "held stable by the sending side from the request until the synchronized acknowledge returns; in an apb reset they can change one pclk period after the request rises, and the core has taken them at its start by then, within the request's 889 ps bound and four clk periods (4,445 ps), before the 5,000 ps pclk period less its 150 ps uncertainty"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_report.u_core.result_q", "u_report.u_core.error_q"]
+reason = "loaded only with the answer to a request, and held by the core until the next request, which follows the synchronized acknowledge"
 
 # hand-off views, rebuilt by make views from the final layout
 [[rebuilt]]
