@@ -8,10 +8,10 @@ OWN_CHAINS ?= $(FLOW_DIR)/4_1_cts.chains
 OWN_SYNTH ?= $(FLOW_DIR)/1_synth.v
 OWN_TIMEOUT ?= 900
 
-OWN_CHECKS := scan-shift reset-x reset-x-netlist slvt-share sidechain-depth lookahead-planted clock-tree smoother-slack \
-  scan-enable check-views check-floorplan-final lane-figures hold-census spare-cells
+OWN_CHECKS := scan-shift reset-x reset-x-netlist slvt-share sidechain-depth lookahead-planted copy-order clock-tree \
+  smoother-slack scan-enable check-views check-floorplan-final lane-figures hold-census spare-cells
 OWN_CASES := scan-shift-case reset-x-case macro-enable-case slvt-share-case sidechain-depth-case lookahead-planted-case \
-  clock-tree-case smoother-slack-case scan-enable-case check-views-case lane-figures-case hold-census-case \
+  copy-order-case clock-tree-case smoother-slack-case scan-enable-case check-views-case lane-figures-case hold-census-case \
   spare-cells-case
 
 .PHONY: own-checks spare-table $(OWN_CHECKS) $(OWN_CASES)
@@ -121,6 +121,20 @@ lookahead_case_failure = 'minimum differs in cycle [0-9]*, .*: 0, planted copy -
 lookahead-planted-case:
 	@$(call lookahead_pair,$(OWN_DIR)/$@,tests/cases/lookahead_min_active_set.patch)
 	@$(call expect_failure,$(call lookahead_bench,$(OWN_DIR)/$@),$(OWN_DIR)/$@.log,$(lookahead_case_failure))
+
+# register writes through the configuration copy, with a crossing model in
+# place of every synchronizer; one run has ideal crossings
+copy_runs = "--run=ideal=+seed=1 +ideal" $(foreach seed,1 2 3 4 5 6 7 8,--run=seed$(seed)=+seed=$(seed))
+copy_bench = python3 scripts/copy_order.py --name copy-order --bench tests/copy/txpm_copy_tb.sv --top txpm_copy_tb \
+	--crossing tests/copy/txpm_sync_crossing.sv --simulator "$(OWN_SIM)" --timeout $(OWN_TIMEOUT) $(own_source) \
+	$(copy_runs)
+
+copy-order:
+	@$(copy_bench) --work $(OWN_DIR)/$@
+
+copy-order-case:
+	@$(call expect_failure,$(copy_bench) --work $(OWN_DIR)/$@ --patch tests/cases/copy_folded_writes.patch,\
+	  $(OWN_DIR)/$@.log,'write [0-9]* (.*) never loaded')
 
 # clock tree, utilization and smoother slack, from one session for each mode
 # and corner; the memories' typical views stand in at every corner
