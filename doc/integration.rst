@@ -182,6 +182,14 @@ in its own timing, not with either figure; the chip-level trial shows how (see
 ``clk`` period and has no hold check. In mode ``shift`` both ports take the
 tester's scan clock at 100 MHz, in phase.
 
+The block supports ``clk`` and ``pclk`` periods at or above those in the
+table for which four ``clk`` periods plus the 889 ps crossing bound are
+shorter than the ``pclk`` period less its 150 ps uncertainty, that is a
+``pclk`` period longer than four ``clk`` periods plus 1,039 ps. The
+configuration copy's handshake must complete within one ``pclk`` period,
+because an APB reset can change the register file one ``pclk`` period after
+a copy's request rises (specification, section "Clocks, resets and modes").
+
 Port budgets
 ~~~~~~~~~~~~
 

@@ -90,12 +90,14 @@ Ports
      - 32
      - out
      - pclk
-     - 0 outside a read's last access cycle
+     - 0 outside a read's last access cycle, except while ``presetn`` has
+       not yet reached the APB side (see `APB`_)
    * - ``apb_pready``, ``apb_pslverr``
      - 1 each
      - out
      - pclk
-     - ``apb_pslverr`` is 0 outside an access's last cycle
+     - ``apb_pslverr`` is 0 outside an access's last cycle, except while
+       ``presetn`` has not yet reached the APB side (see `APB`_)
    * - ``scan_en``
      - 1
      - in
@@ -150,13 +152,11 @@ section "Revision 1").
 APB
 ---
 
-The slave follows APB4. Every access takes at least one wait state only when
-it needs the core (histogram, block sums, means and status), or when it
-writes the register file while a configuration copy is in flight (see
+The slave follows APB4. An access takes wait states only when it needs the
+core (histogram, block sums, means and status), or when it writes a RW
+register while an earlier copy of the register file is still pending (see
 `Configuration copy`_). Other register file accesses complete in their first
-access cycle. ``apb_pready`` is 0 while the APB side is in reset, which lasts
-up to four pclk edges after ``presetn`` rises. ``apb_pslverr`` is raised in
-the last access cycle for:
+access cycle. ``apb_pslverr`` is raised in the last access cycle for:
 
 - an address that is not in the map, or not aligned to 4 bytes;
 - a write to a read-only register, or a read of a write-only one;
@@ -167,6 +167,17 @@ the last access cycle for:
 - a histogram write while that lane's window is open.
 
 A failed write changes nothing. A failed read returns 0.
+
+``presetn`` passes a synchronizer, so the APB side enters reset at the fourth
+pclk edge after ``presetn`` falls and leaves it at the fourth edge after
+``presetn`` rises, or one edge later if the synchronizer resolves late. The
+APB outputs are registers and follow at the next edge. They hold their reset
+values (``apb_pready``, ``apb_prdata`` and ``apb_pslverr`` all 0) from the
+first edge in reset, and ``apb_pready`` rises at the first edge after it. In
+the cycles before the APB side is in reset the outputs are free: they keep
+their last values, or go on with an access in progress. An access that the
+master holds through the reset is decoded in the first cycle after it and
+then served.
 
 Register writes honour ``apb_pstrb`` byte by byte. Bits that are not listed
 read as 0 and ignore writes.
@@ -182,13 +193,28 @@ other core access between, returns the held bits without a core access, so
 the two halves are consistent. Any other high-word read fetches the item
 again and returns its bits 63 to 32.
 
+Register accesses and accesses that fail without reaching the core (an address
+outside the map or unaligned, a wrong access type, a partial strobe, or a
+high-word write that follows no low-word write) are not core accesses, so the
+held high word stays. A low-word read that fails holds nothing, and the next
+high-word read fetches the item.
+
 A histogram write is two accesses: a write of the low word, held on the APB
-side, then a write of the high word, which writes the whole item. A high-word
-write that does not follow a low-word write of the same item fails with
-PSLVERR.
+side, then a write of the high word, which writes the whole item. The
+high-word write follows the low-word write of its item when no other core
+access and no other low-word write come between them. Register accesses and
+the failed accesses above may come between. A high-word write that does not
+follow the low-word write of its item fails with PSLVERR. A high-word write
+that reaches the core ends the hold, whether it succeeds or not. The low word
+is held without a check, so while the lane's window is open only the high-word
+write fails.
 
 Register map
 ------------
+
+With ``LANES`` = 3, lane 3's registers, block sums and bins are outside the
+map and fail with PSLVERR, and its bits of ENABLE and STATUS read 0 and ignore
+writes. Every other field keeps its place.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -216,7 +242,8 @@ Global registers
      - RO, core
      - 0
      - [3:0] overpower sticky, [7:4] gain sticky, [11:8] window open,
-       [15:12] window done, [19:16] mean valid (block index 65 reached)
+       [15:12] window done, [19:16] mean valid (block index 65 reached since
+       the lane's enable, 0 while the lane is disabled)
    * - 0x000C
      - STATUS_CLEAR
      - WO, core
@@ -298,7 +325,7 @@ Lane k's registers are at 0x0100 + 0x40 * k.
      - WIN_STATE
      - RO, core
      - 0
-     - [0] armed, [1] open, [2] done, [3] mean valid
+     - [0] armed, [1] open, [2] done, [3] mean valid (as in STATUS)
    * - 0x2C
      - WIN_BLOCK
      - RO, core
@@ -313,7 +340,8 @@ Lane k's registers are at 0x0100 + 0x40 * k.
      - LOG_MEAN
      - RO, core
      - 0
-     - [15:0] log2 of the current mean, unsigned 6.10
+     - [15:0] log2 of the running sum in MEAN shifted right by 14, unsigned
+       6.10, from the latest hand-off; the lane applies it from its next block
 
 Memories
 ~~~~~~~~
@@ -328,11 +356,13 @@ Memories
    * - 0x2000 + 0x200 * k + 8 * b
      - block sum b of lane k (b = 0 to 63)
      - RO, core, 64-bit
-     - [39:0] block sum; 0 for a word not written since the lane's enable
+     - [39:0] block sum; 0 for a word not written since the lane's enable or
+       the last core reset
    * - 0x3000 + 0x400 * k + 8 * i
      - histogram bin i of lane k (i = 0 to 127)
      - RW, core, 64-bit
-     - [47:0] count; 0 for a bin not written since its window was started
+     - [47:0] count; 0 for a bin not written since its window was started or
+       since the last core reset
 
 Window commands
 ~~~~~~~~~~~~~~~
@@ -341,23 +371,42 @@ A WIN_CMD write with start set arms the window. The window opens with the
 first eligible block that begins after the arm (see the specification), and
 clears every bin then unless keep is set. Stop ends an armed or open window
 without setting done. Start and stop in one write count as stop. A start
-while a window is open restarts it.
+while a window is open restarts it. A start leaves the done flag set, and
+STATUS_CLEAR clears it.
 
 Configuration copy
 ------------------
 
 Every write to a RW register marks the register file for copying. The APB
-side raises a request, and the core copies the whole register file to its own
-registers and acknowledges. The register file must not change while the core
-copies it, so a write to a RW register that arrives while the request is high
-and the acknowledge has not been seen waits with ``apb_pready`` low. It is
-performed once the acknowledge is seen, after at most 4 wait states (longer
-only if ``rst_n`` is asserted during the copy), and is carried by the next
-copy. Reads never wait for a copy. A
-write reaches the lanes at most 4 cycles of pclk plus 8 cycles of clk after
-its access phase ends, and at least 2 cycles of pclk plus 2 cycles of clk
-after it. CORE_STATE[1] is 1 from the write until the copy has been
-acknowledged, so software can wait for it.
+side starts a copy at the next pclk edge and raises a request at the edge
+after, once the acknowledge of the previous copy is seen low. The core copies
+the whole register file to its own registers, which the lanes read, and
+acknowledges. CORE_STATE[1] is 1 from the write until the request falls after
+the acknowledge, so software can wait for it.
+
+The register file must not change while the core copies it, and every
+written value must reach the lanes. A write to a RW register that arrives
+while an earlier write has not yet been copied and acknowledged waits with
+``apb_pready`` low until that copy has been acknowledged, and is then carried
+by a copy of its own. Every written value therefore reaches the lanes in the
+order written. While the core is in reset, writes do not wait, and the
+register file as it stands is copied once the core has left reset. Reads
+never wait for a copy.
+
+A written value reaches the core's copy at least 2 cycles of pclk plus 2
+cycles of clk, and at most 4 cycles of pclk plus 8 cycles of clk, after the
+write's access phase ends. A write takes at most 4 wait states, the number
+that a write right behind another write takes, and more only if ``rst_n`` is
+asserted during the copy. Both bounds rest on the clock condition given in
+the specification (section "Clocks, resets and modes"), under which a request
+falls at the third pclk edge after it rises, even with both crossings at
+their 889 ps bound.
+
+An APB reset does not wait for a copy. It can change the register file one
+pclk period after a request rises, at the edge at which the request falls,
+and under the same clock condition the core has loaded its copy by then. The
+lanes take the register file's reset values with the copy that follows the
+reset (specification, section "Resets").
 
 Concurrent requests
 -------------------
@@ -379,6 +428,10 @@ Concurrent requests
    * - a configuration write and the samples
      - the new value applies to the samples given in the specification
        (Configuration), from a step within the bounds above
+   * - two register writes that meet one copy
+     - the second waits until the first's copy is acknowledged, so each value
+       is applied in its own copy, in the order written (a disable and an
+       enable written back to back during a pause restart the lane)
    * - the low and high words of a 64-bit read
      - the high word is the one captured with the low word, if no other core
        access comes between them
