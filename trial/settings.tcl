@@ -54,13 +54,12 @@ set trial(launch_delay_buffer) BUFx4f_ASAP7_75t_SL
 
 # mean insertion from the pin to the block's registers, where the port
 # budgets count from: make clock-tree gives it with a BUFx4 driving the pin
-# (clk 190.6 ps at SS and 116.6 ps at FF, pclk 199.2 ps and 125.5 ps, on the
-# layout of run derivative-02), less that driver's 22.5 ps at SS and 10.6 ps
-# at FF
-set trial(insertion_ss) 168.1
-set trial(insertion_ff) 106.0
-set trial(apb_insertion_ss) 176.7
-set trial(apb_insertion_ff) 114.9
+# (clk 189.0 ps at SS and 116.2 ps at FF, pclk 189.5 ps and 119.2 ps, on the
+# layout of run copy-01), less that driver's 22.5 ps at SS and 10.6 ps at FF
+set trial(insertion_ss) 166.5
+set trial(insertion_ff) 105.6
+set trial(apb_insertion_ss) 167.0
+set trial(apb_insertion_ff) 108.6
 
 # a buffer just outside each input pin of each instance
 set trial(pin_buffer) BUFx4f_ASAP7_75t_SL
