@@ -145,42 +145,42 @@ Clocks
    * - clock
      - period
      - uncertainty (setup, hold)
-     - insertion delay at SS, TT, FF (mean of the registers), release 2.0
-     - release 1.4
+     - insertion delay at SS, TT, FF (mean of the registers), release 2.1
+     - release 2.0
    * - ``clk``
      - 0.889 ns
      - 27 ps, 10 ps
-     - 190.6 ps, 142.1 ps, 116.6 ps (156.5 to 203.4 ps over the registers at
+     - 189.0 ps, 141.1 ps, 116.2 ps (141.3 to 201.8 ps over the registers at
        SS)
-     - 210.9 ps, 156.8 ps, 128.5 ps (137.7 to 220.9 ps)
+     - 190.6 ps, 142.1 ps, 116.6 ps (156.5 to 203.4 ps)
    * - ``pclk``
      - 5.0 ns
      - 150 ps, 150 ps
-     - 199.2 ps, 151.0 ps, 125.5 ps (194.1 to 203.8 ps at SS)
-     - 207.2 ps, 155.4 ps, 127.4 ps (193.6 to 221.3 ps)
+     - 189.5 ps, 143.5 ps, 119.2 ps (173.9 to 194.7 ps at SS)
+     - 199.2 ps, 151.0 ps, 125.5 ps (194.1 to 203.8 ps)
 
 The insertion delays are the mean arrivals at the registers' clock pins, with
 the final parasitics and a BUFx4 cell driving the clock port, from
-``make clock-tree`` on the final layout of each release (release 2.0: run
-``release-2.0``, whose layout equals run ``derivative-02``'s; release 1.4:
-run ``signoff-07``, whose base it keeps). Release
-2.0's tree is a new one on a new floorplan, so a chip that moves from release
-1.4 to release 2.0 takes its clock insertion again: 20.3 ps less for ``clk``
-and 8.0 ps less for ``pclk`` at SS, 11.9 ps and 1.9 ps less at FF. The
-``clk`` range includes the memories' clock pins, which are clocked earlier on
-purpose (specification, section "Hold closure"): the earliest is lane 2's
-delay line at 156.5 ps, and every flop arrives at 174.0 ps or later. The
-Liberty models carry the same clock paths inside their arcs, from an ideal
-edge at the block's pin, so the chip's own driver adds its delay on top. On
-release 2.0's final layout the flow's own timer gives ``clk`` 176.1 ps at SS
-and 108.4 ps at FF. The chip should balance its tree with the Liberty models
-in its own timing, not with either figure; the chip-level trial shows how (see
-`Arrangement in the chip`_), and its settings take release 2.0's insertion
-(``clk`` 168.1 ps at SS and 106.0 ps at FF without the pin's driver, against
-188.4 ps and 117.9 ps for release 1.4). ``clk`` and ``pclk`` are asynchronous in mode
-``func``. Every crossing between them inside the block is bounded by one
-``clk`` period and has no hold check. In mode ``shift`` both ports take the
-tester's scan clock at 100 MHz, in phase.
+``make clock-tree`` on the final layout of each release (release 2.1: run
+``release-2.1``, whose layout equals run ``copy-01``'s; release 2.0: run
+``release-2.0``). Each of releases 2.0 and 2.1 has a tree of its own, so a
+chip takes its clock insertion again with each: release 2.1 has 1.6 ps less
+for ``clk`` and 9.7 ps less for ``pclk`` at SS than release 2.0, 0.4 ps and
+6.3 ps less at FF (release 2.0 had 20.3 ps and 8.0 ps less than release 1.4
+at SS, 11.9 ps and 1.9 ps less at FF). The ``clk`` range includes the
+memories' clock pins, which are clocked earlier on purpose (specification,
+section "Hold closure"): the earliest is lane 2's histogram at 141.3 ps, and
+every flop arrives at 167.5 ps or later. The Liberty models carry the same
+clock paths inside their arcs, from an ideal edge at the block's pin, so the
+chip's own driver adds its delay on top. The chip should balance its tree
+with the Liberty models in its own timing, not with either figure; the
+chip-level trial shows how (see `Arrangement in the chip`_), and its settings
+take release 2.1's insertion (``clk`` 166.5 ps at SS and 105.6 ps at FF
+without the pin's driver, against 168.1 ps and 106.0 ps for release 2.0).
+``clk`` and ``pclk`` are asynchronous in mode ``func``. Every crossing
+between them inside the block is bounded by one ``clk`` period and has no
+hold check. In mode ``shift`` both ports take the tester's scan clock at
+100 MHz, in phase.
 
 The block supports ``clk`` and ``pclk`` periods at or above those in the
 table for which four ``clk`` periods plus the 889 ps crossing bound are
@@ -237,9 +237,9 @@ figures in the block's own terms.
 The SDC files count each budget from a clock pin named by ``-reference_pin``,
 as the block's own constraints do, so that one file serves every corner.
 Written out as numbers, the clock insertion delay would differ from timer to
-timer by more than the stream inputs' hold margin: on release 2.0's layout the
-flow's timer reads ``clk`` at 176.1 ps at SS, the project's own clock-tree check
-190.6 ps with a BUFx4 on the pin. The block's own constraints take the register nearest the
+timer by more than the stream inputs' hold margin: on release 2.1's layout the
+flow's timer reads ``clk`` at 174.3 ps at SS, the project's own clock-tree check
+189.0 ps with a BUFx4 on the pin. The block's own constraints take the register nearest the
 registers' mean arrival, whose name synthesis makes up and whose ``$`` a
 chip's tools must escape. The hand-off SDC counts instead from buffers that
 the flow's final stage names:
@@ -275,12 +275,14 @@ the tree, which narrows the spread between the gated flops' early and late
 arrival to what a buffer ahead of the gates shows, and lets the builder
 balance the tree against the gates as they stay (run ``derivative-02``).
 
-In release 2.0 ``pclk_reference`` stands ahead of every gate, so the ``shift``
-SDC counts the ``pclk`` budgets from ``pclk_reference/Y``, where release 1.4's
-counted them from ``pclk_shift_reference/Y``; this is the one difference
-between the two releases' SDC files. The ``func`` SDC is equal. On the final
-layout the ``clk`` references lie 0.50 ps (``func``) and 1.53 ps (``shift``)
-from that register and the ``pclk`` one 1.14 ps (both modes).
+In releases 2.0 and 2.1 ``pclk_reference`` stands ahead of every gate, so the
+``shift`` SDC counts the ``pclk`` budgets from ``pclk_reference/Y``, where
+release 1.4's counted them from ``pclk_shift_reference/Y``; this is the one
+difference between their SDC files and release 1.4's. The ``func`` SDC is
+equal. On release 2.1's final layout the ``clk`` references lie 0.60 ps
+(``func``) and 3.10 ps (``shift``) from that register and the ``pclk`` one
+1.33 ps (both modes). The ``shift`` figure is over the 3 ps that ``make
+check-views`` allows (see `Open items`_).
 
 Resets
 ------
@@ -472,6 +474,11 @@ apart.
      - 0x54580204
      - bit 1 by its TIEHIx1 (``g_high.u_high``), bits 0 and 2 to 7 by their
        TIELOx1 (``g_low.u_low``)
+   * - 2.1
+     - new, every mask
+     - 2, from the RTL, with the configuration copy repaired
+     - 0x54580204
+     - as release 2.0
 
 Releases before 1.3 also read 0x54580104, from a constant that metal cannot
 change. Revision 2 differs from revision 1 in the alarms alone
@@ -487,6 +494,12 @@ at FF in any table value (run ``eco1-01``). Its views are no longer committed
 on the main line. They are rebuilt, with its GDS, netlist and SPEF, from its
 commit bac4483 (``git checkout bac4483``, then ``make signoff``), which
 writes revision 2's views into ``build/eco/views/``.
+
+Release 2.1 is a new layout of every mask, built from the repaired RTL on
+release 2.0's floorplan and scripts. Its outline, pins, supply, LEF, port
+budgets and both SDC files are release 2.0's, and its Liberty models and
+clock insertion are its own (see `Clocks`_). No metal change carries the
+repair to release 2.0's base layers.
 
 Arrangement in the chip
 -----------------------
@@ -640,8 +653,8 @@ and connectivity of the block were judged with them as black boxes.
 Open items
 ----------
 
-The following stand open at this release. The first is a miss of one of the
-project's own floorplan targets.
+The following stand open at this release. The first two are misses of the
+project's own targets.
 
 - Each lane's histogram pipeline and delay-line logic lie beside their own
   memory's pins, but the rest of each lane is placed freely. The inner lanes'
@@ -650,29 +663,40 @@ project's own floorplan targets.
   the two lanes in a row cross each other's memories (specification, section
   "Floorplan"). Three arrangements aimed at it are recorded in run
   ``derivative-01``. Sign-off timing is met on these paths as on every other.
+- The ``shift`` SDC counts the ``clk`` budgets from ``clk_shift_reference``,
+  the buffer ahead of every clock gate nearest the register at the mean
+  arrival, and it lies 3.10 ps early in late arrival at FF, over the 3 ps
+  that ``make check-views`` allows. The register at the mean is an ungated
+  lane register at SS and one behind the report unit's gate at FF, and their
+  branches move 5 to 9 ps apart between the corners, so no buffer ahead of
+  the gates lies within 3 ps of both. The 284 ``clk`` ports in ``shift``
+  show up to 3.10 ps less setup slack at FF through the view than through
+  the block's own constraints, and their hold differs by at most 1.71 ps
+  (``runs/copy-01.rst``).
 - The memories are abstract views (see Estimates). The chip must bring their
   layout, and their timing, power and pin drop must be confirmed with real
   views.
 - The DRC deck of the sign-off judges a sample of the die's 216 windows of
-  9.65 um in each run. On this layout the release run and 16 further draws
-  judged and passed 177 windows, and 39 were never judged, 26 of them at
-  least half over a memory (``runs/release-2.0.rst`` lists them).
+  9.65 um in each run. The windows judged and never judged on this layout
+  are listed in ``runs/release-2.1.rst``.
 - The stream inputs are timed for hold with an outside minimum of 0. In the
   trial, with the neighbour clocked as above, the top's worst hold at FF was
-  +24.0 ps (release 1.4 +16.0 ps); a chip that clocks the crest-factor
+  +33.0 ps (release 2.0 +24.0 ps); a chip that clocks the crest-factor
   reduction registers earlier than the block's must time the stream inputs
   with its own tree.
 - Flat timing of a chip with the block's netlist needs a timer that joins
   the block's extraction to the chip's at the block's pins; the open timer
   did not (see `Arrangement in the chip`_).
-- Three mutants of the sign-off's mutant check survive: the APB error flag
+- Two mutants of the sign-off's mutant check survive: the APB error flag
   cleared while no access is in progress, which differs from the design only
-  when a master abandons an access; a delay-line read enable held during a
-  core reset, which the project's own reset check catches; and the load of
-  one register of lane 3's look-ahead minimum held on during a core reset,
-  which changes no output from any reset of the specified length, because
-  the register's input reads 0 from the reset's second edge on. The
-  testbench's README and ``eco/README.rst`` give the details.
+  when a master abandons an access; and a delay-line read enable held during
+  a core reset, which the project's own reset check catches. A third, the
+  load of one register of lane 3's look-ahead minimum held on during a core
+  reset, survived release 2.0's run and was set aside by the check's own rule
+  in release 2.1's; it changes no output from any reset of the specified
+  length, because the register's input reads 0 from the reset's second edge
+  on, and ``make lookahead-planted`` holds it. The testbench's README gives
+  the details.
 - The trial placed one column of four instances, not the chip's 16, and did
   not analyse the top's own supply drop or run any rule check beyond the
   router's own. The Liberty models exist at SS and FF only; TT is covered by

@@ -10,7 +10,9 @@ number (specification, section "Revision 1").
 
 ``eco/eco.mk`` builds a change on the base's final database under
 ``build/eco/``, and ``eco/own_checks.mk`` runs the project's own checks on the
-result. The stage holds no change of its own. A change is named by the
+result. The stage holds no change of its own. Release 1.4's change, which
+the present layout no longer needs, stands in ``eco/release-1.4/`` outside
+the build, with the commit at which it runs. A change is named by the
 variables below, and with ``ECO_SCRIPT`` or ``ECO_RTL_PATCH`` empty the
 targets that need them fail with ``eco: no change defined``.
 
