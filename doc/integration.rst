@@ -667,9 +667,11 @@ project's own targets.
   the buffer ahead of every clock gate nearest the register at the mean
   arrival, and it lies 3.10 ps early in late arrival at FF, over the 3 ps
   that ``make check-views`` allows. The register at the mean is an ungated
-  lane register at SS and one behind the report unit's gate at FF, and their
-  branches move 5 to 9 ps apart between the corners, so no buffer ahead of
-  the gates lies within 3 ps of both. The 284 ``clk`` ports in ``shift``
+  lane register at SS and one behind the report unit's gate at FF. The
+  buffers ahead of the gates that lie within 3 ps of the FF one lie 7 to 10
+  ps late at SS, and a leaf's output comes 1.0 to 1.2 ps before its own
+  registers, so no buffer ahead of the gates lies within 3 ps at both
+  corners. The 284 ``clk`` ports in ``shift``
   show up to 3.10 ps less setup slack at FF through the view than through
   the block's own constraints, and their hold differs by at most 1.71 ps
   (``runs/copy-01.rst``).

@@ -123,12 +123,30 @@ the check no longer passes without its planted faults:
 The check reads the block's own shift constraints with ``scan_en`` free, so
 the register at the mean arrival is taken over every register. At SS that is
 an ungated lane register, and at FF a register behind the report unit's gate
-(``u_report.u_core.cfg_op_hold[61]``). The two branches move 5 to 9 ps apart
-between the corners. The buffers ahead of every gate that lie within 3 ps of
-the FF register (leaves 72 to 82) lie 7 to 10 ps late at SS, and the best
-over both corners, ``clkbuf_leaf_131_clk``, lies 0.04 / -2.64 ps (early /
-late) from the SS register and -1.71 / -3.10 ps from the FF one. The
-sign-off's own shift timing takes a register behind the same gate at FF
+(``u_report.u_core.cfg_op_hold[61]``). The buffers ahead of every gate that
+lie within 3 ps of the FF register (leaves 72 to 82) lie 7 to 10 ps late at
+SS, and every other one lies at least 3.1 ps early at FF in late arrival.
+The best over both corners, ``clkbuf_leaf_131_clk``, lies 0.04 / -2.64 ps
+(early / late) from the SS register and -1.71 / -3.10 ps from the FF one. A
+leaf's output comes before its own registers by the wire that joins them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - late arrival (open timer, the extraction that the final stage reads)
+     - SS
+     - FF
+   * - ``clkbuf_leaf_131_clk`` output
+     - 186.37 ps
+     - 113.16 ps
+   * - one of its registers (``g_lane[0].u_lane.u_alarm.gain_count[6]``)
+     - 187.40 ps
+     - 114.31 ps
+   * - the register at the mean
+     - 189.02 ps (a lane register)
+     - 116.26 ps (``cfg_op_hold[61]``)
+
+The sign-off's own shift timing takes a register behind the same gate at FF
 (``u_report.u_core.cfg_win_len[97]``), so the check reads the constraints as
 the sign-off does. No fix was tried in this run. The miss stands in
 ``tb/pending``.
