@@ -281,6 +281,28 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - 0
      - 0
      - 59.5% (8,839 um2)
+   * - ``copy-01``
+     - afdd8f8
+     - configuration copy repaired in the RTL; recorded sign-off on release
+       2.0's floorplan, own checks (``check-views`` open), power report and
+       flat trial
+     - +42.4 ps
+     - 0
+     - +5.8 ps
+     - 0
+     - 0
+     - 59.5% (8,840 um2)
+   * - ``release-2.1``
+     - 60f8e8d
+     - release sign-off of the repaired block from a fresh clone, views,
+       trial, own checks (``check-views`` open), power report and flat trial;
+       further DRC draws
+     - +42.4 ps
+     - 0
+     - +5.8 ps
+     - 0
+     - 0
+     - 59.5% (8,840 um2)
 
 The flow's own figures for each stage are printed by ``flow/reports.tcl``
 into the stage logs under ``build/flow/`` (lines that begin with the stage's
