@@ -557,7 +557,11 @@ module txpm_report_apb #(
   // states, and the start does not wait for the previous acknowledge to fall.
   // an apb reset is not held off. The file changes one pclk period after the
   // request rises, and the core has its copy by then only while four clk
-  // periods and the crossing bound fit in that period
+  // periods and the crossing bound fit in that period.
+  // a core reset drops the request without an acknowledge and lets writes
+  // through, but a core that leaves reset with the request still in its
+  // synchronizer loads within the crossing bound and two clk periods of the
+  // fall, before the first write changes the file one pclk period after it
   always_comb begin
     if (config_request_q) begin
       request_next = !config_ack && !core_in_reset;

@@ -106,7 +106,7 @@ reason = "request and acknowledge of the report unit's two handshakes, each into
 [[crossing]]
 scheme = "qualified"
 from = ["u_report.u_apb.enable_q", "u_report.u_apb.limit_q", "u_report.u_apb.scale_q", "u_report.u_apb.attack_q", "u_report.u_apb.release_q", "u_report.u_apb.lookahead_q", "u_report.u_apb.op_thresh_q", "u_report.u_apb.gain_thresh_q", "u_report.u_apb.op_hold_q", "u_report.u_apb.gain_hold_q", "u_report.u_apb.win_len_q"]
-reason = "no write changes the file from the request until the synchronized acknowledge returns; an apb reset changes it one pclk period after the request rises, and the core has loaded its copy by then, since the request's 889 ps bound and four clk periods (4,445 ps) end before the 5,000 ps pclk period less its 150 ps uncertainty"
+reason = "no write changes the file from the request until the synchronized acknowledge returns; an apb reset changes it one pclk period after the request rises, and the core has loaded its copy by then, since the request's 889 ps bound and four clk periods (4,445 ps) end before the 5,000 ps pclk period less its 150 ps uncertainty; a core reset makes the apb side drop the request without an acknowledge and let writes through, and a core that leaves reset with the request still in its synchronizer loads within the 889 ps bound and two clk periods of the fall (2,667 ps), while the first write changes the file one pclk period after the fall"
 
 # core access: the apb side reloads these only in a setup cycle, and an apb
 # reset makes every cycle with psel high one
