@@ -42,14 +42,15 @@ foreach clock {clk pclk} {
     if {[llength $chosen] != 1} {
         error "reference: the constraints take [llength $chosen] registers for $clock"
     }
-    set pin $::clock_arrival::chosen([lindex $chosen 0])
-    set arrival [window $pin $clock]
-    if {$arrival eq ""} {
-        error "reference: no rising edge of $clock at [get_full_name $pin]"
+    set register $::clock_arrival::chosen([lindex $chosen 0])
+    set mean [window $register $clock]
+    if {$mean eq ""} {
+        error "reference: no rising edge of $clock at [get_full_name $register]"
     }
-    puts $report [join [list mean $clock {*}$arrival [get_full_name $pin]] \t]
+    puts $report [join [list mean $clock {*}$mean [get_full_name $register]] \t]
 
     # every buffer of the tree, and whether a clock gate stands ahead of it
+    set buffers {}
     set todo [list [list [get_nets $clock] ungated]]
     while {[llength $todo]} {
         set todo [lassign $todo entry]
@@ -65,8 +66,31 @@ foreach clock {clk pclk} {
                 set arrival [window $output $clock]
                 if {$arrival ne ""} {
                     puts $report [join [list buffer $clock [get_full_name $cell] $side {*}$arrival] \t]
+                    if {abs([lindex $arrival 1] - [lindex $mean 1]) < $flow(reference_trim_reach)} {
+                        lappend buffers [list $cell $output $side]
+                    }
                 }
             }
+        }
+    }
+
+    # each buffer near the register with the weaker sizes that fit in its
+    # place, which the final stage can put in where no buffer lies near
+    # enough; the register is read again, since it may stand behind the buffer
+    foreach entry $buffers {
+        lassign $entry cell output side
+        set master [get_property $cell ref_name]
+        foreach trial $flow(reference_trims) {
+            if {$trial eq $master} continue
+            replace_cell $cell $trial
+            set arrival [window $output $clock]
+            set moved [window $register $clock]
+            set slew 0
+            foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+                set slew [expr {max($slew, [get_property $load slew_max])}]
+            }
+            replace_cell $cell $master
+            puts $report [join [list trim $clock [get_full_name $cell] $side {*}$arrival $trial $slew {*}$moved] \t]
         }
     }
 }

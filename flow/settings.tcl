@@ -137,6 +137,15 @@ set flow(clock_delay_buffer) BUFx4f_ASAP7_75t_SL
 set flow(clock_delay_step) 15
 set flow(clock_delay_stages) 12
 
+# budget references
+# a reference further than this from the register at the mean arrival, at
+# either corner, is taken from a buffer that one of the weaker sizes brings
+# nearer, so that the views stay within the 3 ps that the view check allows
+# after the buffer's nets are routed again
+set flow(reference_tolerance) 2.0
+set flow(reference_trims) {BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set flow(reference_trim_reach) 10.0
+
 # repair after the tree
 set flow(hold_margin) 5
 set flow(setup_margin) 10
