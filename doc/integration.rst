@@ -145,7 +145,8 @@ Clocks
    * - clock
      - period
      - uncertainty (setup, hold)
-     - insertion delay at SS, TT, FF (mean of the registers), release 2.1
+     - insertion delay at SS, TT, FF (mean of the registers), releases 2.1
+       and 2.2
      - release 2.0
    * - ``clk``
      - 0.889 ns
@@ -161,10 +162,12 @@ Clocks
 
 The insertion delays are the mean arrivals at the registers' clock pins, with
 the final parasitics and a BUFx4 cell driving the clock port, from
-``make clock-tree`` on the final layout of each release (release 2.1: run
-``release-2.1``, whose layout equals run ``copy-01``'s; release 2.0: run
-``release-2.0``). Each of releases 2.0 and 2.1 has a tree of its own, so a
-chip takes its clock insertion again with each: release 2.1 has 1.6 ps less
+``make clock-tree`` on the final layout of each release (release 2.2: run
+``release-2.2``; release 2.1: run ``release-2.1``, whose layout equals run
+``copy-01``'s; release 2.0: run ``release-2.0``). Release 2.2's resized
+buffer leaves every figure of the table as release 2.1's at 0.1 ps. Each of
+releases 2.0 and 2.1 has a tree of its own, so a chip takes its clock
+insertion again with each: release 2.1 has 1.6 ps less
 for ``clk`` and 9.7 ps less for ``pclk`` at SS than release 2.0, 0.4 ps and
 6.3 ps less at FF (release 2.0 had 20.3 ps and 8.0 ps less than release 1.4
 at SS, 11.9 ps and 1.9 ps less at FF). The ``clk`` range includes the
@@ -175,8 +178,9 @@ clock paths inside their arcs, from an ideal edge at the block's pin, so the
 chip's own driver adds its delay on top. The chip should balance its tree
 with the Liberty models in its own timing, not with either figure; the
 chip-level trial shows how (see `Arrangement in the chip`_), and its settings
-take release 2.1's insertion (``clk`` 166.5 ps at SS and 105.6 ps at FF
-without the pin's driver, against 168.1 ps and 106.0 ps for release 2.0).
+take the insertion of releases 2.1 and 2.2 (``clk`` 166.5 ps at SS and
+105.6 ps at FF without the pin's driver, against 168.1 ps and 106.0 ps for
+release 2.0).
 ``clk`` and ``pclk`` are asynchronous in mode ``func``. Every crossing
 between them inside the block is bounded by one ``clk`` period and has no
 hold check. In mode ``shift`` both ports take the tester's scan clock at
@@ -237,7 +241,7 @@ figures in the block's own terms.
 The SDC files count each budget from a clock pin named by ``-reference_pin``,
 as the block's own constraints do, so that one file serves every corner.
 Written out as numbers, the clock insertion delay would differ from timer to
-timer by more than the stream inputs' hold margin: on release 2.1's layout the
+timer by more than the stream inputs' hold margin: on release 2.2's layout the
 flow's timer reads ``clk`` at 174.3 ps at SS, the project's own clock-tree check
 189.0 ps with a BUFx4 on the pin. The block's own constraints take the register nearest the
 registers' mean arrival, whose name synthesis makes up and whose ``$`` a
@@ -275,14 +279,24 @@ the tree, which narrows the spread between the gated flops' early and late
 arrival to what a buffer ahead of the gates shows, and lets the builder
 balance the tree against the gates as they stay (run ``derivative-02``).
 
-In releases 2.0 and 2.1 ``pclk_reference`` stands ahead of every gate, so the
+Where no buffer as it stands lies within 2 ps of the register at both
+corners, the final stage brings one nearer by a weaker size. The reference
+session times every buffer within 10 ps of the register with a BUFx5 and a
+BUFx4 in its place, both narrower than any buffer of the tree. The final
+stage puts in the size that lies nearest, within the tree's slew aim, at the
+buffer's own origin, and routes the buffer's two nets again. The buffer's
+own registers move with it, and sign-off times them where they stand.
+
+In releases 2.0 to 2.2 ``pclk_reference`` stands ahead of every gate, so the
 ``shift`` SDC counts the ``pclk`` budgets from ``pclk_reference/Y``, where
 release 1.4's counted them from ``pclk_shift_reference/Y``; this is the one
 difference between their SDC files and release 1.4's. The ``func`` SDC is
-equal. On release 2.1's final layout the ``clk`` references lie 0.60 ps
-(``func``) and 3.10 ps (``shift``) from that register and the ``pclk`` one
-1.33 ps (both modes). The ``shift`` figure is over the 3 ps that ``make
-check-views`` allows (see `Open items`_).
+equal. On release 2.2's final layout the ``clk`` references lie 0.60 ps
+(``func``) and 2.34 ps (``shift``) from that register and the ``pclk`` one
+1.33 ps (both modes), by the reference session of run ``release-2.2``.
+``clk_shift_reference`` is a BUFx5 in place of the tree's BUFx8 there.
+``make check-views`` reads the ``shift`` ports' slack through the view within
+1.40 ps of the block's own constraints at SS and 2.04 ps at FF.
 
 Resets
 ------
@@ -479,6 +493,11 @@ apart.
      - 2, from the RTL, with the configuration copy repaired
      - 0x54580204
      - as release 2.0
+   * - 2.2
+     - release 2.1's, with one clock buffer resized
+     - as release 2.1
+     - 0x54580204
+     - as release 2.0
 
 Releases before 1.3 also read 0x54580104, from a constant that metal cannot
 change. Revision 2 differs from revision 1 in the alarms alone
@@ -500,6 +519,13 @@ release 2.0's floorplan and scripts. Its outline, pins, supply, LEF, port
 budgets and both SDC files are release 2.0's, and its Liberty models and
 clock insertion are its own (see `Clocks`_). No metal change carries the
 repair to release 2.0's base layers.
+
+Release 2.2 is release 2.1's layout with ``clk_shift_reference`` resized
+from BUFx8 to BUFx5 at its own origin, a DECAPx1 in the sites that this
+frees, and the buffer's two nets routed again (``runs/reference-01.rst``).
+It changes the base layers at that place and the metal of those two nets.
+Its outline, pins, supply, LEF, port budgets, both SDC files and clock
+insertion are release 2.1's, and its Liberty models are its own.
 
 Arrangement in the chip
 -----------------------
@@ -653,7 +679,7 @@ and connectivity of the block were judged with them as black boxes.
 Open items
 ----------
 
-The following stand open at this release. The first two are misses of the
+The following stand open at this release. The first is a miss of the
 project's own targets.
 
 - Each lane's histogram pipeline and delay-line logic lie beside their own
@@ -663,18 +689,6 @@ project's own targets.
   the two lanes in a row cross each other's memories (specification, section
   "Floorplan"). Three arrangements aimed at it are recorded in run
   ``derivative-01``. Sign-off timing is met on these paths as on every other.
-- The ``shift`` SDC counts the ``clk`` budgets from ``clk_shift_reference``,
-  the buffer ahead of every clock gate nearest the register at the mean
-  arrival, and it lies 3.10 ps early in late arrival at FF, over the 3 ps
-  that ``make check-views`` allows. The register at the mean is an ungated
-  lane register at SS and one behind the report unit's gate at FF. The
-  buffers ahead of the gates that lie within 3 ps of the FF one lie 7 to 10
-  ps late at SS, and a leaf's output comes 1.0 to 1.2 ps before its own
-  registers, so no buffer ahead of the gates lies within 3 ps at both
-  corners. The 284 ``clk`` ports in ``shift``
-  show up to 3.10 ps less setup slack at FF through the view than through
-  the block's own constraints, and their hold differs by at most 1.71 ps
-  (``runs/copy-01.rst``).
 - The memories are abstract views (see Estimates). The chip must bring their
   layout, and their timing, power and pin drop must be confirmed with real
   views.
@@ -684,7 +698,7 @@ project's own targets.
   least half over a memory (``runs/release-2.1.rst`` lists them).
 - The stream inputs are timed for hold with an outside minimum of 0. In the
   trial, with the neighbour clocked as above, the top's worst hold at FF was
-  +33.0 ps (release 2.0 +24.0 ps); a chip that clocks the crest-factor
+  +32.7 ps (release 2.1 +33.0 ps); a chip that clocks the crest-factor
   reduction registers earlier than the block's must time the stream inputs
   with its own tree.
 - Flat timing of a chip with the block's netlist needs a timer that joins

@@ -303,6 +303,27 @@ route on on extracted ones, and the sign-off runs give signoff's own figures.
      - 0
      - 0
      - 59.5% (8,840 um2)
+   * - ``reference-01``
+     - 7504178 (Liberty models renewed in the working tree)
+     - final stage resizes the ``shift`` reference of ``clk``; recorded
+       sign-off, views, trial, own checks (the copy-order case's patch
+       failed to apply), power report and flat trial
+     - +42.4 ps
+     - 0
+     - +5.8 ps
+     - 0
+     - 0
+     - 59.5% (8,840 um2)
+   * - ``release-2.2``
+     - 372142e
+     - release sign-off from a fresh clone, views, trial, own checks, power
+       report and flat trial
+     - +42.4 ps
+     - 0
+     - +5.8 ps
+     - 0
+     - 0
+     - 59.5% (8,840 um2)
 
 The flow's own figures for each stage are printed by ``flow/reports.tcl``
 into the stage logs under ``build/flow/`` (lines that begin with the stage's
