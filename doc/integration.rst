@@ -693,9 +693,9 @@ project's own targets.
   layout, and their timing, power and pin drop must be confirmed with real
   views.
 - The DRC deck of the sign-off judges a sample of the die's 216 windows of
-  9.65 um in each run. On this layout the release run and 16 further draws
-  judged and passed 178 windows, and 38 were never judged, 23 of them at
-  least half over a memory (``runs/release-2.1.rst`` lists them).
+  9.65 um in each run. On release 2.2's layout the release run and 16
+  further draws judged and passed 178 windows, and 38 were never judged, 23
+  of them at least half over a memory (``runs/release-2.2.rst`` lists them).
 - The stream inputs are timed for hold with an outside minimum of 0. In the
   trial, with the neighbour clocked as above, the top's worst hold at FF was
   +32.7 ps (release 2.1 +33.0 ps); a chip that clocks the crest-factor
